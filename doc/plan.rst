@@ -1,0 +1,393 @@
+Tredegar-SRE design plan
+========================
+
+Tredegar-SRE is the SRv6 encapsulation engine in the transmit path of an 800G DPU. It sits between the transmit scheduler and one 400 GbE MAC, and the chip holds two copies, one per port. For every packet it reads an action entry, fetches a segment list and a header template, builds an outer IPv6 header with a Segment Routing Header, and sends it in front of the packet, realigned by bytes. It is one flat block, ``tredegar_sre``, on ASAP7 with ``core_clk`` at 1.1 GHz (909 ps) and ``ring_clk`` at 250 MHz. The ports, registers and packet formats are in the interface note. This plan is the specification of the inside: pipeline, memories, clocks, floorplan and the numbers behind them.
+
+Sizes
+-----
+
+``LIST_MAX`` is the longest segment list, 8. It sets everything else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - SRH entries n
+     - 1 to 8
+     - L, or ``ceil(L/4)`` when compressed
+   * - header length H
+     - 64 to 176 bytes
+     - ``48 + 16n``
+   * - payload shift r
+     - 0, 16, 32 or 48 bytes
+     - ``H mod 64``
+   * - pool reads per packet
+     - 1 or 2
+     - four entries a read
+   * - header queue entry
+     - 1408 bits
+     - 176 bytes
+   * - latency LAT
+     - 8 cycles
+     - pipeline below
+   * - header queue depth
+     - 5
+     - ``ceil(loop/2)`` for a credit loop of 9 to 10 cycles
+
+Nine or ten segments would need a third pool read and break the two-cycle lookup, so ``LIST_MAX`` stays within 6 to 8.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - action table
+     - ``fakeram7_2048x39``
+     - 1
+     - read by every sop; address straight from ``in_action``
+   * - templates
+     - ``fakeram7_64x256``
+     - 1
+     - read in cycle 2 of every lookup
+   * - segment pool
+     - ``fakeram_256x128``
+     - 8
+     - four banks of two; entry e in bank ``e mod 4``, row ``e div 4``, macro ``row div 256``
+   * - payload FIFO
+     - ``fakeram7_64x256``
+     - 4
+     - two banks (even and odd beats) of two macros (bits 255:0 and 511:256)
+
+Every macro is single-ported, with its read data one cycle after the access. Each sits behind a wrapper (``sre_sram_2048x39``, ``sre_sram_64x256``, ``sre_sram_256x128``) so that the macro can change without touching the units. The kit's behavioural model of ``fakeram7_64x256`` is an empty stub and its ``fakeram`` models OR a write into the old word, so simulation uses our own models of the three macros, which write the whole word.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a packet's sop beat transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Header path
+     - Payload path
+   * - 0
+     - action table addressed from ``in_action``
+     - beat 0 at the port
+   * - 1
+     - action entry out; n, the drop decision and T computed; entry registered
+     - beat 0 in the ingress register
+   * - 2
+     - pool read 1 (entries p to p+3), template read
+     - beats gathered in pairs for the next write slot
+   * - 3
+     - pool read 2 (p+4 to p+7, when L > 4); read 1 and template registered
+     - write slot, read slot, one every other cycle
+   * - 4
+     - read 2 registered
+     - read buffer
+   * - 5
+     - rotate by ``p mod 4`` and reverse by L
+     -
+   * - 6
+     - pack C-SIDs, assemble the header, write the header queue
+     -
+   * - 7
+     - insertion: header beat or realigned payload beat
+     -
+   * - 8
+     - first beat at the east port (egress register)
+     -
+
+LAT is therefore 8 cycles, 5 inside the bound of 13. The MAC's timestamp correction takes this one figure.
+
+The action table is the only memory addressed from a port. ``in_action`` has 549 ps after its input delay to reach the macro's address pins, less the setup and uncertainty, and the action table is placed beside the west pins for that reason.
+
+Pacing
+~~~~~~
+
+Every packet leaves more beats than it brings (``T >= B + 1``), so the ingress must hold back a sop or the latency of later packets would grow. It keeps a count of the output beats it still owes: it adds T in cycle 1 of every packet that is not dropped, subtracts the beats that transferred at the east port one cycle late (from a register beside the egress), and subtracts one more for a beat offered in the current cycle. A sop may be taken in the next cycle only if the count is at most LAT. In steady state this is the rule "a sop no earlier than T cycles after the previous one", and after a stall it holds sops back until the owed beats have drained, so that latency returns to LAT. ``T = ceil((P + 48 + 16n)/64)`` is formed in cycle 1 from ``P + 111``, registered from the port in cycle 0, and 16n from the action entry. A dropped packet adds nothing.
+
+``in_ready`` is a register. Its next value is the AND of the pacing rule, payload FIFO room for the beats in flight, a free header queue credit (only where the next beat would be a sop), no zero fill in progress, no table hold, and no core reset in the next cycle.
+
+Header queue credits
+~~~~~~~~~~~~~~~~~~~~
+
+A lookup takes a credit at issue (cycle 0) and returns it when the insertion unit has sent the packet's last header beat into the egress, or in cycle 2 for a dropped packet. From issue to the earliest reuse of an entry is 9 to 10 cycles: the header is written at cycle 6, read from cycle 7, and the credit returns to the ingress one cycle after the last header beat (up to two header beats for H of 128 and more). At one lookup every second cycle that needs ``ceil(10/2) = 5`` entries. A timing stage added inside this loop costs another entry every two cycles, so stages that timing needs go after the queue (insertion, egress).
+
+Payload FIFO
+~~~~~~~~~~~~
+
+The FIFO holds 128 beats in two banks, even beats in one and odd beats in the other, counted over the whole beat stream and not per packet. Each bank is two 64x256 macros with their own address. A free-running slot bit alternates write slots and read slots. In a write slot up to two gathered beats are written, one into each bank, in stream order. In a read slot up to two beats are read, one from each bank, into a read buffer of four beats from which the insertion unit takes one per cycle. A beat that arrives at the port in cycle c reaches the read buffer by cycle c + 5, while the insertion unit needs payload beat m of a packet no earlier than cycle ``7 + h + m`` with ``h = floor(H/64) >= 1``, so a packet whose beats arrive back to back never waits on the FIFO.
+
+Segment pool and reversal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries p to p+3 lie in four different banks, so one read gives four entries. Bank b reads row ``(p + ((b - p) mod 4)) div 4`` for read 1 and that plus one for read 2. A pool read uses one macro of each bank, so a table write to the other macro of a bank proceeds in the same cycle. The bank registers then hold eight entries in bank order, and the reversal unit rotates them by ``p mod 4`` into list order ``E[0..7]`` and reverses by L: SRH entry j is ``E[L-1-j]``, or for a compressed list the packing of the interface note. Eight macro outputs converge on this unit, so the bank registers sit in the pool's channels and the rotate follows one register stage later.
+
+Insertion and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output beat k of a packet holds header bytes for ``k < h``. For ``k >= h`` it holds, in bytes ``r`` to 63, bytes 0 to ``63-r`` of payload beat ``k-h``, and in bytes 0 to ``r-1`` the residue: the top r bytes of payload beat ``k-h-1``, or the header tail for ``k = h``. A 512-bit residue register keeps the previous payload beat. Every output byte is thus a choice among four payload positions, the residue and the header, selected by r and the beat's place in the packet. r is fixed for the whole packet, so it is registered once per packet in the header queue entry and copied into several registers near the byte lanes: the shift select drives 512 multiplexers and must not wait on the list length in the same cycle. The last beat is masked to zero above the packet's end.
+
+Egress
+~~~~~~
+
+The egress is a two-entry skid buffer. ``out_ready`` moves the output register in the same cycle, and everything upstream sees it through one register (the skid entry's state), so that ``out_ready`` loads a handful of gates before its register and the second entry absorbs the beat already on its way.
+
+Table access
+~~~~~~~~~~~~
+
+Ring requests use SRAM cycles that no accepted packet needs. The action table is free in every cycle in which the ingress cannot take a sop (``in_ready`` low or a packet open). The template memory is free in every cycle but a lookup's cycle 2. A pool macro is free when no pool read uses it. A request that has not found a free cycle within four cycles asks the ingress for a one-cycle gap in ``in_ready`` before the next sop, which frees the action table at once and the pool two cycles later. A request is performed in one cycle, and never delays a packet already taken.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks every register but the ring node's. ``ring_clk`` clocks the ring stage, the register file, the staging words and the snapshot copy. The two are asynchronous.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ring
+     - core
+     - request toggle
+     - two-flop synchronizer
+   * - ring
+     - core
+     - table, index, command, staging words
+     - held while the toggle crosses; copied on its synchronized edge
+   * - core
+     - ring
+     - acknowledge toggle
+     - two-flop synchronizer
+   * - core
+     - ring
+     - read data, counter snapshot
+     - held while the acknowledge crosses; copied on its synchronized edge
+   * - core
+     - ring
+     - core reset request
+     - two-flop synchronizer
+   * - ring
+     - core
+     - ring reset request
+     - two-flop synchronizer
+   * - pins
+     - either
+     - ``core_rst_n``, ``ring_rst_n``
+     - two-flop synchronizer in its own domain
+
+The crossing paths are bounded at one core period, so held data settles well before the synchronized toggle (two edges of the slower receiving clock at least) allows it to be copied.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+Each domain has a reset controller with four states. The synchronized pin forces HOLD, in which the domain is in reset and raises its reset request to the other domain. When the pin is high again the controller moves to WAIT_LOW, drops the request and waits for the other domain's answer to fall, then to WAIT_HIGH, raises the request again and waits for the answer to rise, and then to RUN. The answer is the other domain's synchronized copy of the request, registered once after that domain has cleared its handshake registers. So every reset, however short, ends only after the other domain has cleared its side while this domain was in reset, and a stale answer from an earlier reset cannot end it. The forced HOLD state gives the controller a known state from the first synchronized pin sample, which the four-state reset simulation needs.
+
+The registers behind a domain's ports see its reset one edge earlier than the rest through the controller's next state, so that ``in_ready``, ``out_valid`` and ``ring_out_valid`` are low in exactly the cycles in which the logic behind them is in reset.
+
+While the ring sees the core's request, it clears its request toggle, ends an open command with dropped set, and completes every new table or snapshot command at once with dropped set. While the core sees the ring's request, it clears its acknowledge toggle and its copy of the request toggle, and abandons a copied request that it has not yet performed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``tredegar_sre``
+     - top: instances and wiring only
+   * - ``sre_reset_ctrl``
+     - pin synchronizer and the reset controller of one domain
+   * - ``sre_ingress``
+     - west port register, framing, zero fill, pacing, ``in_ready``, FIFO write side
+   * - ``sre_lookup``
+     - action table and templates, the cycle-1 decode, pool read issue
+   * - ``sre_segment_pool``
+     - eight 256x128 macros, bank addressing, bank registers
+   * - ``sre_reversal``
+     - rotate by ``p mod 4``, reverse by L, pack C-SIDs
+   * - ``sre_header_builder``
+     - IPv6 header and SRH aligned to byte 0, metadata for insertion
+   * - ``sre_header_queue``
+     - five 1408-bit entries, one clock gate each, credit return
+   * - ``sre_payload_fifo``
+     - four 64x256 macros, write and read slots, read buffer
+   * - ``sre_insertion``
+     - header beats, realigned payload beats, residue, eop, empty, end mask
+   * - ``sre_egress``
+     - two-entry skid buffer, ``out_ready`` register, transfer events
+   * - ``sre_ring_node``
+     - ring stage, frame parser, register file, staging words, snapshot copy
+   * - ``sre_table_access``
+     - copies ring requests, performs them in free SRAM cycles, takes snapshots
+   * - ``sre_counters``
+     - seven 48-bit counters
+   * - ``sre_sync``
+     - two-flop synchronizer
+   * - ``sre_clock_gate``
+     - the kit's ICG, with ``scan_en`` on its test enable
+   * - ``sre_sram_*``
+     - macro wrappers
+
+Signals between units
+---------------------
+
+``clk`` is ``core_clk`` and ``rst`` the core logic reset, a register of ``sre_reset_ctrl``. ``rst_next`` is its next state and drives only the port registers (``in_ready``, ``out_valid``, and ``ring_out_valid`` on the ring side), which are then low in exactly the cycles in which the logic behind them is in reset. Every reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. Registers that hold beats or headers have no reset.
+
+Ingress and lookup
+~~~~~~~~~~~~~~~~~~
+
+- ``lookup_issue`` is high in cycle 0, when a sop beat that opens a packet transfers. The action table takes its address straight from ``in_action`` in that cycle.
+- ``action_free`` is high, from registered state alone, in every cycle in which ``lookup_issue`` cannot rise.
+- ``sop_length`` and ``sop_hash`` are registered at the end of cycle 0 and held until the next issue.
+- In cycle 1 the lookup returns ``entry_valid``, ``entry_error`` (an action error) and ``entry_n`` (n, 1 to 8), straight from the macro output. The ingress forms the drop decision (``entry_error`` or a length of 0) and ``T = (P + 111 + 16n) >> 6`` from a register that holds ``P + 111``. The lookup treats a length of 0 as a drop too and issues no pool or template read for it.
+
+Header queue and ingress
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``credit_return`` pulses when a header queue entry is free again, after the packet's last header beat has entered the egress. The ingress keeps the count of five credits, takes one at issue and returns one itself for a dropped packet.
+
+Payload FIFO and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO shows the head of its read buffer on ``pay_valid`` and ``pay_data``, and the insertion unit takes it with ``pay_take``. Beats are in stream order, and every packet that is not dropped has exactly ``B = ceil(P/64)`` beats in the FIFO, zero fill included.
+
+Egress and ingress
+~~~~~~~~~~~~~~~~~~
+
+The ingress reads ``out_valid`` and ``out_fire_q``, a register that is high in cycle c when a beat transferred at the east port in cycle c-1. With the owed count O held in a register, ``O' = O + T_added - out_fire_q`` is its next value, and ``in_ready`` may rise for a sop only if ``O' - out_valid <= LAT``.
+
+Counter events
+~~~~~~~~~~~~~~
+
+One-cycle pulses, a few cycles behind the ports: ``ev_packet_in`` with ``ev_bytes_in``, ``ev_action_error`` and ``ev_framing_error`` from the ingress, ``ev_packet_out`` with ``ev_bytes_out`` (P+H, carried along with the eop beat) and ``ev_stall`` from the egress.
+
+Table access and the SRAM owners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There are three request ports, ``action_``, ``template_`` and ``pool_``, 39, 256 and 128 bits wide. ``sre_lookup`` owns the first two and ``sre_segment_pool`` the third. The table access holds ``X_req`` with ``X_write``, ``X_index`` and ``X_wdata`` until ``X_ack``, which pulses in the cycle in which the read data is on ``X_rdata``, one cycle after the access, for writes too. The owner performs the request in a free cycle of its SRAM. ``table_hold`` asks the ingress for one cycle of ``in_ready`` low at the next point between packets, after a request has waited four cycles.
+
+Resets and clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+One ``sre_reset_ctrl`` per domain gives ``rst`` and ``rst_next`` and exchanges the reset request and answer with the other domain. The table access clears its side of the handshake while ``ring_reset_seen`` is high, and the ring node its side while ``core_reset_seen`` is high. Each header queue entry has its own ``sre_clock_gate``, with the ``scan_en`` port on the test enable.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall. At the starting utilization of 46% (cells and macros over the core) and the ledger below, the core is about 67,000 um2, about 370 x 185 um. The trial netlist's cell count sets the final outline at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - ingress
+     - x 0 to 35, full height
+     - west pins, ingress registers, pacing, lookup issue
+   * - action table
+     - x 35 to 56, y 9 to 176
+     - 2048x39, pins facing west; buses cross it on M6 only
+   * - control
+     - x 56 to 150, north half
+     - ring node, table access, counters, template 64x256; ring and scan pins above
+   * - pool row
+     - x 150 to 345, north half
+     - eight 256x128 in four facing pairs, bank registers in each pair's channel
+   * - FIFO row
+     - x 60 to 255, south edge
+     - four 64x256 in two facing pairs, 30 um channels
+   * - corridor
+     - between the rows
+     - payload bus, reversal, header builder, header queue
+   * - egress
+     - x 340 to 370, full height
+     - insertion, skid buffer, east pins
+
+Pins follow the interface note's pin order. Signals route on M1 to M7. M8 and M9 are the chip's grid.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock nets above the leaf level route on M5 to M7.
+- Scan flops, clock gates, full adders and gates of four or more inputs get one empty site on each side. The cells are found from the Liberty: scan and clock-gating attributes, the full adder's function and the input pin count.
+- Reserved stripes for chip wires, counted from the die origin, hold no block metal, supply straps included: on M7 8 tracks of every 40 (0.512 um every 2.56 um), on M6 8 tracks of every 80 (0.512 um every 5.12 um).
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. ``ring_clk`` enters beside the ring pins and has its own small tree.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 straps (which also reach the SRAMs' M4 rails), M6 straps, and M7 straps that are the block's supply pins. The chip's M8 straps are taken to run east to west at 10.8 um per net, and the sign-off feed points are their crossings with the block's M7 straps. Static drop is at most 3% per rail at the typical corner, with 4 mW per 256x128, 3 mW per 64x256 and 2.5 mW for the 2048x39. The chip's grid above adds its own drop, so this block's share is the whole 3% only as long as the chip budget gives it that.
+
+Instance ledger
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+     - Trial netlist
+   * - flip-flops
+     - 16,000 (7,000 in the header queue)
+     - see runs
+   * - other synthesized cells
+     - 26,000
+     - see runs
+   * - hold buffers on SRAM inputs
+     - 2,500
+     -
+   * - clock buffers
+     - 600
+     -
+   * - repair buffers
+     - 5 to 10%
+     -
+   * - placed instances
+     - about 50,000
+     -
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is used freely. SLVT is kept to at most 25% of instances, counted by our own script.
+
+Scan
+----
+
+Sixteen chains: 15 in the core domain, balanced within one flop, and one in the ring domain. No chain crosses a clock domain or ends on a synchronizer stage. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. ASAP7's scan flop has only an inverted output, so the chains invert, and it has no asynchronous reset, which is why every reset here is synchronous. Clock gates take ``scan_en`` on their test enable.
+
+Verification
+------------
+
+The transaction model (``model/``) gives the expected output packets and counters from the input packets and the table contents. The self-checking testbench drives the ports only, and its runs cover:
+
+- a sustained workload with ``out_ready`` high and short and long packets mixed, printing ``FIGURE beats_per_cycle`` over the window from the first to the last output beat and ``FIGURE latency_cycles`` (the largest over its packets);
+- random traffic with backpressure, and latency back at LAT after a stall;
+- compressed and uncompressed lists of every length at every ``p mod 4``, P from 1 to 16383;
+- framing and action errors, ``p + L > 2048`` included;
+- table updates in traffic and counter reads over the ring;
+- each reset alone in mid-traffic and in mid-handshake, short pulses with the request toggle at 1, and an access in the first cycle after each reset ends.
+
+Every run that holds ``out_ready`` high asserts LAT on every packet, and no port may transfer in a reset cycle. Our own scripts cover scan shift through every chain, a four-state reset simulation, and the targets that sign-off does not measure.
