@@ -1,0 +1,26 @@
+// Behavioural model of the fakeram7_64x256 macro for simulation.
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0] addr_in,
+  input  wire        we_in,
+  input  wire [255:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // The kit's model ORs a write into the old word and has no read data while idle.
+  // This one writes the whole word, returns the old word on a write, and marks the
+  // output unknown in a cycle without access so that no design can rely on it.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
