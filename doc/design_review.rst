@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was given, with the requirements alone, to reviewers who had no part in it, and they worked concrete cases through it by reading. A second review of the same kind followed. Every fault they could show is below with its fix and the test or run that covers it. Runs are the testbench's ``+test`` names. Severity is high where packets or table writes are lost or the latency bound breaks, medium where a rule or budget is missed, low where a corner case misbehaves.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Without pacing, 64-byte packets with two-segment lists (H = 80, three output beats) taken every second cycle leave at 9, 12, 15 cycles and so on, so the sixth packet sees 14 cycles and latency grows until the queues fill.
+     - high
+     - The action table is addressed from the port, T is known in cycle 1, and the ingress holds a sop back until the owed beats allow it. LAT is 8.
+     - every run with ``out_ready`` high asserts LAT on every packet (workload, lists, errors, tables); the spread goal
+   * - R2
+     - Four header queue entries against a credit loop of 8 to 9 cycles give 0.89 beats per cycle for H = 80 and P = 40.
+     - high
+     - Five entries, ``ceil(loop/2)``; timing stages go after the queue.
+     - workload reaches ``beats_per_cycle`` 1.0 with two-beat packets
+   * - R3
+     - Compressed lists of 5 to 8 with P up to 48 keep the pool reading every cycle, and a ring write that held the next lookup made an accepted packet late.
+     - medium
+     - A table request uses free SRAM cycles and, failing that, a gap in ``in_ready`` before a sop. A pool write goes to the macro that the read leaves idle.
+     - tables, with LAT asserted on every packet
+   * - R4
+     - p = 2045 with L = 4 needs entry 2048, which a 9-bit row turns into entry 0.
+     - low
+     - ``p + L > 2048`` is an action error.
+     - errors (p = 2045, L = 4 dropped and counted; p = 2044, L = 4 sent)
+   * - R5
+     - The timing table put the FIFO read in a write slot.
+     - low
+     - Write and read slots alternate on a free-running slot bit; the read buffer absorbs the phase.
+     - workload and lists (every packet on time)
+   * - R6
+     - A core reset with a request open cleared the acknowledge, so the ring took the write as done; a ring reset while the core answered flipped the request toggle and made the core perform a write nobody issued.
+     - high
+     - Each reset is passed to the other domain and clears the handshake on both sides; the core copies a request on its toggle; the ring sets dropped for an open request.
+     - core_reset and ring_reset (pending write, read-back, status bits)
+   * - R7
+     - A ring reset released between a command word and its data word made the node take the data word as a command, and every later frame one word out of step.
+     - high
+     - Frames are separated by an idle cycle, a command is taken only after one, a command without its data word is dropped, and a node waits for an idle cycle after reset.
+     - ring_reset (release mid-frame, then a frame at once)
+   * - R8
+     - With asynchronous assertion and synchronous action, a beat could be taken by logic already in reset.
+     - medium
+     - Both reset edges are synchronized, and the port registers see the reset one edge ahead, so they are low in exactly the reset cycles.
+     - assertion in every run that no port transfers in a reset cycle; core_reset at every phase of a packet
+   * - R9
+     - After a core reset in mid-packet the ingress opened a packet on a middle beat with a random action and length.
+     - medium
+     - After reset the ingress discards beats until ``in_sop``; an open output packet is cut without ``out_eop``.
+     - core_reset (on an input and on an output packet)
+   * - R10
+     - 46,000 synthesized cells with hold and clock buffers leave no room for repair within 50,000 placed instances.
+     - high
+     - An instance ledger in the plan; ``LIST_MAX`` is set from the first placement's count.
+     - trial netlist run record with the ledger
+   * - R11
+     - A FIFO row of 175 um leaves 21 um channels at 68% density.
+     - medium
+     - The FIFO row runs from x 60 to 255 with 30 um channels.
+     - first placement and its congestion map
+   * - R12
+     - 80 ps of skew lets the east port registers sit 42 ps from the mean, outside the 30 ps window.
+     - medium
+     - Port registers within 30 ps of their mean, fed from one trunk level.
+     - own skew script and sign-off's clocks check
+   * - R13
+     - Buses were said to cross the action table on M5 to M7, but M5 and M7 are vertical.
+     - low
+     - M6 alone crosses it, with narrow M6 straps over it.
+     - global route congestion over the action table
+   * - R14
+     - Clock gates and full adders have three inputs, so a pin count cannot find them for the padding rule.
+     - low
+     - Cells are found from the Liberty's scan and clock-gating attributes, the adder function and the input count.
+     - rule script, seen to fail on a layout with one padding removed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - H = 64 and P = 640 (T = 11) offered back to back, ``out_ready`` low in cycles 20 to 29: the "T after the previous sop" rule keeps every later packet at 18 cycles of latency for as long as traffic is continuous, and each stall adds more.
+     - high
+     - A sop waits until at most LAT output beats of earlier packets are owed, counted from the transfers at the east port.
+     - stall (latency back at 8 after the burst)
+   * - S2
+     - A core reset of four cycles between two ring edges, with the ring's request toggle at 1: the core clears its copy to 0, then takes the toggle as a new request and writes half-loaded staging words.
+     - high
+     - A domain leaves reset only after the other domain has answered its reset request twice, low and then high, having cleared its handshake registers.
+     - pulses (one-cycle core reset pulses with the toggle at 1)
+   * - S3
+     - A table command during a core reset, or just after it while the ring's copy of the reset is still high, had no defined outcome.
+     - medium
+     - While the ring sees the core in reset, every table or snapshot command completes at once with dropped set and busy clear.
+     - pulses and core_reset (commands issued in reset)
