@@ -1,0 +1,72 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models have a typical view only, so their delays get twice the usual variation.
+set sram_cells [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# CORE_CLK INTERFACES
+# Every port has 4.0 ns on its side of the tester's 10 ns cycle, and scan_en is free, so both the shift and
+# the functional paths are timed.
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {in_valid in_data* in_sop in_eop in_empty* in_action* in_length* in_hash* out_ready
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                            scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {in_ready out_valid out_data* out_sop out_eop out_empty*
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# RING_CLK INTERFACES
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_data* ring_in_valid scan_in[15]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data* ring_in_valid scan_in[15]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_data* ring_out_valid scan_out[15]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data* ring_out_valid scan_out[15]}]
+
+# SCAN ENABLE
+# scan_en reaches the flops and clock gates of both domains, so it is timed against each clock.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 [get_ports scan_en] -add_delay
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
+
+# RESETS
+set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+# The reset pins stay asynchronous in shift and enter only synchronizers. Each is bounded to one shift period,
+# input delay included, in place of a clock check, and has no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# No scan chain crosses between the clocks, and the functional crossings pass two-flop synchronizers as in the
+# functional mode. The two shift clocks come from separate tester channels, so each crossing is bounded to one
+# shift period and hold is not checked between them.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
