@@ -1,0 +1,14 @@
+# SYNTHESIS
+SYNTH ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR ?= laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Versions enter the stage keys, so a new tool rebuilds every stage it runs.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+export SYNTH_EFFORT
