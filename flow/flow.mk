@@ -1,0 +1,121 @@
+TOP ?= tredegar_sre
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+THREADS ?= 8
+
+KIT ?= $(FLOW_HOME)/platforms/asap7
+VT_TAGS ?= L SL
+
+# LIBRARIES
+vt_name = $(if $(filter SL,$(1)),SLVT,$(if $(filter L,$(1)),LVT,RVT))
+corner_libs = $(foreach tag,$(VT_TAGS),\
+  $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(call vt_name,$(tag))_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(call vt_name,$(tag))_$(1)_nldm_220122.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(call vt_name,$(tag))_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(call vt_name,$(tag))_$(1)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(call vt_name,$(tag))_$(1)_nldm_220123.lib)
+MACROS ?= fakeram7_2048x39 fakeram7_64x256 fakeram_256x128
+MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
+TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach tag,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+export TOP THREADS KIT SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+# SOURCES
+RTL_DIR ?= rtl
+RTL_SOURCES ?= $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL_INCLUDES ?= $(RTL_DIR)
+FUNC_SDC ?= constraints/func.sdc
+SCAN_SDC ?= constraints/scan_shift.sdc
+export FUNC_SDC SCAN_SDC
+
+# Flops without a scan twin are barred, and synthesis uses no scan flop, since the layout swaps them in. The
+# kit's own bar on its smallest cells stays.
+PNR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+DONT_USE ?= $(PNR_DONT_USE) SDF*
+export PNR_DONT_USE
+
+# STAGE KEYS
+# A stage reruns only when the content of its inputs changes: each key file is rewritten only when the hash of
+# the listed files and settings differs from the one it holds.
+define stage_key
+	@mkdir -p $(dir $@)
+	@{ echo '$(TOOL_VERSIONS)' '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place flow-clean FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_KEY_FILES = $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS)
+$(FLOW_BUILD)/synth.key: FORCE
+	$(call stage_key,$(SYNTH_KEY_FILES),$(TOP) $(DONT_USE) $(SYNTH_EFFORT))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.key
+	@mkdir -p $(FLOW_BUILD)/synth $(FLOW_BUILD)/reports/synth
+	@rm -rf $(FLOW_BUILD)/synth/stages
+	@echo synthesis of $(TOP)
+	@SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC="$(FUNC_SDC)" SDC_SOURCE_DIR=/opt/signoff \
+	SYNTH_STAGES=$(FLOW_BUILD)/synth/stages SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(FLOW_BUILD)/reports/synth \
+	SYNTH_SYNCHRONIZERS=$(FLOW_BUILD)/synth/synchronizers.txt \
+	$(SYNTH_RUN) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+	@mv $@.tmp $@
+
+synth: $(FLOW_BUILD)/synth.v
+
+# LAYOUT
+INTERFACE_DOC ?= doc/interface.rst
+export INTERFACE_DOC
+export SYNCHRONIZERS = $(FLOW_BUILD)/synth/synchronizers.txt
+export STAGE_REPORTS = $(FLOW_BUILD)/reports
+
+# One layout stage: $(1) is its script, $(2) the name of its database, $(3) the input it reads.
+define run_layout
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@echo layout stage $(1)
+	@$(3) STAGE_DB=$(FLOW_BUILD)/$(2).odb.tmp STAGE_DEF=$(FLOW_BUILD)/$(2).def.tmp \
+	$(PNR_RUN) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	@mv $(FLOW_BUILD)/$(2).def.tmp $(FLOW_BUILD)/$(2).def
+	@mv $(FLOW_BUILD)/$(2).odb.tmp $(FLOW_BUILD)/$(2).odb
+endef
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl rules.tcl cell_classes.tcl pdn.tcl pins.tcl pin_order.tcl scan_swap.tcl)
+FLOORPLAN_KEY_FILES = $(FLOW_BUILD)/synth.v $(SYNCHRONIZERS) $(FUNC_SDC) $(INTERFACE_DOC) $(FLOORPLAN_SCRIPTS)
+$(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.v FORCE
+	$(call stage_key,$(FLOORPLAN_KEY_FILES),$(PNR_DONT_USE) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.key
+	$(call run_layout,floorplan,floorplan,NETLIST=$(FLOW_BUILD)/synth.v)
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+# PLACEMENT
+PLACE_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl rules.tcl cell_classes.tcl place.tcl scan_stitch.tcl report.tcl)
+PLACE_KEY_FILES = $(FLOW_BUILD)/floorplan.odb $(FUNC_SDC) $(PLACE_SCRIPTS)
+$(FLOW_BUILD)/placed.key: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call stage_key,$(PLACE_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.key
+	$(call run_layout,place,placed,DATABASE=$(FLOW_BUILD)/floorplan.odb)
+
+place: $(FLOW_BUILD)/placed.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# CHECKS
+.PHONY: check-floorplan check-rules
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	@echo floorplan and scan check
+	@FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def PLACED_DEF=$(FLOW_BUILD)/placed.def \
+	$(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	sed -n '/^scan chain\|^floorplan\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+check-rules: $(FLOW_BUILD)/placed.odb
+	@echo manufacturability rule check
+	@RULES_DEF=$(FLOW_BUILD)/placed.def $(PNR_RUN) scripts/check_rules.tcl > $(FLOW_BUILD)/logs/check_rules.log 2>&1; \
+	status=$$?; sed -n '/^padding\|^stripes\|^clock trunks\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_rules.log; exit $$status

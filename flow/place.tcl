@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rules.tcl]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# REPAIR
+estimate_parasitics -placement
+# Case analysis holds scan_en, and the repair leaves such a net with all its loads, so the case is lifted while
+# scan_en gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] report.tcl]
+
+write_db $env(STAGE_DB)
+write_def $env(STAGE_DEF)

@@ -1,0 +1,64 @@
+# SETUP
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set signal_layers M2-M7
+set clock_layers M5-M7                   ;# clock nets above the leaf level
+set clock_wire_layer M5
+
+# FLOORPLAN
+set utilization 0.46                     ;# cells and macros over the core
+set aspect 2.0                           ;# die width over height
+set core_margin 2.16                     ;# die edge to core, 8 rows
+set tap_distance 25
+
+# The plan's regions are drawn for a 370 um by 185 um die and scale with the die that synthesis gives.
+set plan_width 370.0
+set plan_height 185.0
+set plan_regions {
+  ingress       {0 0 35 185}
+  action_table  {35 9 56 176}
+  control       {56 92.5 150 185}
+  pool          {150 92.5 345 185}
+  fifo          {60 0 255 92.5}
+  egress        {340 0 370 185}
+}
+
+# MACROS
+set macro_halo 2.0                       ;# no rows within this distance of a macro
+set min_channel 12.0                     ;# least room between the two macros of a pair
+set mouth_depth 6.0                      ;# soft blockage across each channel mouth
+
+# RULES
+set padding_sites 1
+set stripe_rules {
+  M7 {tracks 8 every 40}
+  M6 {tracks 8 every 80}
+}
+
+# POWER GRID
+# Straps alternate VDD and VSS at half their pitch. M6 and M7 straps sit in the middle of the free band between
+# two reserved stripes.
+set rail_width 0.018
+set straps {
+  M5 {width 0.12 pitch 5.12}
+  M6 {width 0.288 pitch 10.24}
+  M7 {width 0.544 pitch 10.24}
+}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# PINS
+set pin_layer_west M4
+set pin_layer_east M4
+set pin_layer_north M5
+set pin_edge_margin 3.0                  ;# first and last pin from the corner
+set pin_length 0.084                     ;# from the die edge inwards
+
+# SCAN
+set core_chains 15
+set ring_chains 1
+set scan_band 10.0                       ;# height of the bands that order flops for stitching
+
+# PLACEMENT
+set place_density 0.55
+set place_seed 1
+set timing_paths_per_unit 5
