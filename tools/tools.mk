@@ -12,3 +12,13 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
 
 export SYNTH_EFFORT
+
+# SIMULATION
+SIM ?= poppy
+SIM_SEED ?= 1
+SIM_RUN = $(SIM) sim --timescale 1ns/1ps --seed $(SIM_SEED)
+# Gate-level runs use cell models without timing, so specify blocks are ignored.
+GATE_SIM_RUN = $(SIM_RUN) -nospecify
+
+# EQUIVALENCE
+EQUIV ?= eqcheck

@@ -1,0 +1,66 @@
+VERIFY_BUILD ?= $(BUILD)/verify
+SCAN_NETLIST ?= $(VERIFY_BUILD)/placed.v
+EQUIV_NETLIST ?= $(VERIFY_BUILD)/placed_functional.v
+SCAN_REPORT ?= $(STAGE_REPORTS)/scan_chains.rpt
+SIM_MACROS = $(sort $(wildcard sim/macros/*.v))
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv scan-sim reset-x
+
+# PLACED NETLIST
+$(VERIFY_BUILD)/placed.v $(VERIFY_BUILD)/placed_functional.v &: $(FLOW_BUILD)/placed.odb scripts/write_netlist.tcl
+	@mkdir -p $(VERIFY_BUILD)
+	@NETLIST_DB=$(FLOW_BUILD)/placed.odb NETLIST=$(VERIFY_BUILD)/placed.v NETLIST_FUNCTIONAL=$(VERIFY_BUILD)/placed_functional.v \
+	$(PNR_RUN) scripts/write_netlist.tcl > $(VERIFY_BUILD)/netlist.log 2>&1 || { tail -20 $(VERIFY_BUILD)/netlist.log; exit 1; }
+
+# EQUIVALENCE
+# eqcheck refuses inputs in its working folder and paths through a link (build/ may be one), so it runs
+# in the resolved folder with its inputs in in/.
+EQUIV_DIR = $(VERIFY_BUILD)/equiv
+equiv: $(EQUIV_NETLIST) $(FLOW_BUILD)/synth.v
+	@echo equivalence of $(EQUIV_NETLIST) with the RTL
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	@cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out $(addprefix -I ,$(RTL_INCLUDES)) \
+	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_SOURCES) \
+	> $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@sed -e 's|@TOP@|$(TOP)|' -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' \
+	tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h 'Found difference\|Verdict' run.log || tail -20 run.log; exit $$status
+
+# CELL MODELS
+# The kit's cells get models from their Liberty. Clock gates and macros get none, so their models are ours.
+SIM_CELLS = $(VERIFY_BUILD)/cells.v
+$(SIM_CELLS): $(call corner_libs,SS)
+	@mkdir -p $(VERIFY_BUILD)
+	@$(SYNTH) models $(addprefix --lib ,$(call corner_libs,SS)) -o $@.tmp > $(VERIFY_BUILD)/cells.log 2>&1 \
+	|| { tail -20 $(VERIFY_BUILD)/cells.log; exit 1; }
+	@mv $@.tmp $@
+
+# SCAN SHIFT
+$(VERIFY_BUILD)/scan_chains.svh: $(FLOW_BUILD)/placed.odb $(SCAN_REPORT) scripts/scan_chain_lengths.tcl
+	@mkdir -p $(VERIFY_BUILD)
+	@tclsh scripts/scan_chain_lengths.tcl $(SCAN_REPORT) $@
+
+scan-sim: $(SCAN_NETLIST) $(SIM_CELLS) $(VERIFY_BUILD)/scan_chains.svh
+	@echo scan shift through every chain of $(SCAN_NETLIST)
+	@mkdir -p $(VERIFY_BUILD)/scan
+	@cd $(VERIFY_BUILD)/scan && $(GATE_SIM_RUN) +incdir+$(abspath $(VERIFY_BUILD)) $(abspath $(SIM_CELLS) $(SIM_MACROS) $(SCAN_NETLIST)) \
+	$(abspath tb/scan_shift_tb.sv) --top scan_shift_tb > sim.log 2>&1; status=$$?; \
+	grep -h '^chain\|^SCAN SHIFT' sim.log || tail -20 sim.log; \
+	grep -q '^SCAN SHIFT PASS' sim.log || status=1; exit $$status
+
+# RESET
+reset-x:
+	@echo four-state reset simulation of the RTL
+	@mkdir -p $(VERIFY_BUILD)/reset
+	@cd $(VERIFY_BUILD)/reset && $(SIM_RUN) $(addprefix -I ,$(abspath $(RTL_INCLUDES))) $(abspath $(RTL_SOURCES) $(SIM_MACROS)) \
+	$(abspath tb/reset_x_tb.sv) --top reset_x_tb > sim.log 2>&1; status=$$?; \
+	grep -h -m 10 '^unknown\|^core has' sim.log; grep -h 'RESET X' sim.log || tail -20 sim.log; \
+	grep -q 'RESET X PASS' sim.log || status=1; exit $$status
