@@ -1,0 +1,29 @@
+include tools/tools.mk flow/flow.mk tools/verify.mk
+
+SIGNOFF ?= signoff
+CONFIG ?= signoff/tredegar_sre.toml
+
+.PHONY: all ci bench signoff-early check-vt lint help
+
+all: place
+
+help:
+	@echo "make ci          what CI runs: lock, design and bench checks, the flow through placement,"
+	@echo "                 its floorplan and rule checks, equivalence, early sign-off and own checks"
+	@echo "make place       synthesis, floorplan, scan and placement into $(FLOW_BUILD)"
+	@echo "make signoff     every stage to GDS, then the whole sign-off run and own checks"
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+
+# EARLY SIGN-OFF
+signoff-early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff/ci_early
+
+# OWN CHECKS
+check-vt: place
+	python3 scripts/check_vt.py $(FLOW_BUILD)/placed.def
+
+# CI
+ci: bench place check-floorplan check-rules check-vt equiv scan-sim reset-x signoff-early
