@@ -1,0 +1,104 @@
+// East port with a two-entry skid buffer.
+module sre_egress (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_next,             // reset in the next cycle
+
+  input  logic         beat_valid,
+  input  logic [511:0] beat_data,
+  input  logic         beat_sop,
+  input  logic         beat_eop,
+  input  logic [5:0]   beat_empty,
+  input  logic [14:0]  beat_total,
+  output logic         egress_ready,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [511:0] out_data,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic [5:0]   out_empty,
+
+  output logic         out_fire_q,           // a beat transferred in the previous cycle
+  output logic         event_packet_out,
+  output logic [14:0]  event_bytes_out,
+  output logic         event_stall
+);
+
+  // SKID ENTRY
+  // The skid entry takes the beat that was already on its way when out_ready fell.
+  // Upstream sees out_ready only through skid_valid_q.
+  logic         skid_valid_q;
+  logic [511:0] skid_data_q;
+  logic         skid_sop_q;
+  logic         skid_eop_q;
+  logic [5:0]   skid_empty_q;
+  logic [14:0]  skid_total_q;
+
+  logic         out_load;
+  logic         offered;
+  logic [14:0]  out_total_q;
+
+  assign out_load = ~out_valid | out_ready;
+  assign offered  = skid_valid_q | beat_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid_q <= 1'b0;
+    end else begin
+      skid_valid_q <= ~out_load & offered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      skid_data_q  <= beat_data;
+      skid_sop_q   <= beat_sop;
+      skid_eop_q   <= beat_eop;
+      skid_empty_q <= beat_empty;
+      skid_total_q <= beat_total;
+    end
+  end
+
+  assign egress_ready = ~skid_valid_q;
+
+  // OUTPUT REGISTER
+  // out_valid follows the reset controller's next state so that it is low in
+  // exactly the cycles in which the engine is in reset. It also ignores the beat
+  // offered in the last reset cycle, which comes from state that is being cleared.
+  always_ff @(posedge clk) begin
+    if (rst_next | rst) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= offered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load & offered) begin
+      out_data    <= skid_valid_q ? skid_data_q : beat_data;
+      out_sop     <= skid_valid_q ? skid_sop_q : beat_sop;
+      out_eop     <= skid_valid_q ? skid_eop_q : beat_eop;
+      out_empty   <= skid_valid_q ? skid_empty_q : beat_empty;
+      out_total_q <= skid_valid_q ? skid_total_q : beat_total;
+    end
+  end
+
+  // TRANSFER EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_fire_q       <= 1'b0;
+      event_packet_out <= 1'b0;
+      event_stall      <= 1'b0;
+    end else begin
+      out_fire_q       <= out_valid & out_ready;
+      event_packet_out <= out_valid & out_ready & out_eop;
+      event_stall      <= out_valid & ~out_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_bytes_out <= out_total_q;
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+// Segment list reversal and C-SID packing.
+module sre_reversal (
+  input  logic          clk,
+
+  input  logic          packet_valid,
+  input  logic [1:0]    packet_rotate,
+  input  logic [3:0]    packet_list_length,
+  input  logic          packet_compressed,
+  input  logic [1023:0] bank_entries,
+
+  output logic [1023:0] srh_entries,         // SRH entry j in bits 128j+127:128j, zero from n up
+  output logic [127:0]  first_segment
+);
+
+  // BANK REGISTERS
+  logic [127:0] bank [8];
+
+  for (genvar s = 0; s < 8; s++) begin : g_bank
+    assign bank[s] = bank_entries[128 * s +: 128];
+  end
+
+  // SELECTS, CYCLE 4
+  // List entry k sits in bank register 4 * (k div 4) + (p + k) mod 4. SRH entry j
+  // takes list entry L - 1 - j, and nothing for j of L and more. Rotate and
+  // reverse are folded into one one-hot select per SRH entry.
+  logic [7:0] select_q [8];
+  logic [3:0] first_select_q;
+  logic [7:0] select_next [8];
+  logic [3:0] first_select_next;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      select_next[j] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (4'(j + k + 1) == packet_list_length) begin
+          select_next[j][4 * (k / 4) + ((int'(packet_rotate) + k) % 4)] = 1'b1;
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      first_select_next[b] = (packet_rotate == 2'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_q       <= select_next;
+    first_select_q <= first_select_next;
+  end
+
+  // ROTATE AND REVERSE, CYCLE 5
+  logic [127:0] reversed_q [8];
+  logic [127:0] first_q;
+  logic         compressed_q;
+  logic [127:0] reversed_next [8];
+  logic [127:0] first_segment_next;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      reversed_next[j] = '0;
+      for (int s = 0; s < 8; s++) begin
+        reversed_next[j] = reversed_next[j] | ({128{select_q[j][s]}} & bank[s]);
+      end
+    end
+    first_segment_next = '0;
+    for (int b = 0; b < 4; b++) begin
+      first_segment_next = first_segment_next | ({128{first_select_q[b]}} & bank[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_valid) begin
+      reversed_q   <= reversed_next;
+      first_q      <= first_segment_next;
+      compressed_q <= packet_compressed;
+    end
+  end
+
+  // PACK, CYCLE 6
+  // A compressed list puts reversed C-SIDs 4j to 4j + 3 into SRH entry j, low word
+  // first. With at most eight C-SIDs only entries 0 and 1 are used.
+  for (genvar j = 0; j < 8; j++) begin : g_entry
+    logic [127:0] packed_entry;
+
+    if (j < 2) begin : g_packed
+      assign packed_entry = {reversed_q[4 * j + 3][31:0], reversed_q[4 * j + 2][31:0],
+                             reversed_q[4 * j + 1][31:0], reversed_q[4 * j][31:0]};
+    end else begin : g_empty
+      assign packed_entry = '0;
+    end
+
+    assign srh_entries[128 * j +: 128] = compressed_q ? packed_entry : reversed_q[j];
+  end
+
+  assign first_segment = first_q;
+
+endmodule
