@@ -377,9 +377,9 @@ Timing at the ports
 
 With ``out_ready`` high, the first beat of every packet transfers exactly ``LAT = 8`` cycles after its sop beat, and a packet's beats leave in consecutive cycles once its payload has arrived. ``in_ready`` is low in the cycle after a taken sop beat that closes its packet, so at most one sop is taken every second cycle.
 
-A sop beat is taken in cycle c only if the engine still owes at most ``LAT`` output beats of earlier packets, counted as the output lengths of all packets taken before c, less the beats that transferred at the east port before cycle c-1, less one if ``out_valid`` was high in cycle c-1. With ``out_ready`` high in cycle c-1 this count is exact, so a packet taken then leaves exactly LAT cycles later as long as ``out_ready`` stays high and the earlier packets' beats came in consecutive cycles. After backpressure the engine therefore returns to LAT with the first packet taken with ``out_ready`` high in the cycle before its sop. When the scheduler offers packets without gaps, each sop is taken T cycles after the previous one and the output carries one beat every cycle.
+A sop beat is taken in cycle c only if c is at least T cycles after the previous sop beat, T being the previous packet's output length, and the engine still owes at most ``LAT`` output beats of earlier packets, counted as the output lengths of all packets taken before c, less the beats that transferred at the east port before cycle c-1, less one if ``out_valid`` was high in cycle c-1. With ``out_ready`` high in cycle c-1 this count is exact, so a packet taken then leaves exactly LAT cycles later as long as ``out_ready`` stays high and the earlier packets' beats came in consecutive cycles. After backpressure the engine therefore returns to LAT with the first packet taken with ``out_ready`` high in the cycle before its sop. When the scheduler offers packets without gaps, each sop is taken T cycles after the previous one and the output carries one beat every cycle.
 
-``in_ready`` is also low while the payload FIFO (128 beats) lacks room, while all five header queue entries are taken, while zeros are added after an early ``in_eop``, during a core reset, and for one cycle between packets when a table request has waited for a free SRAM cycle.
+The first rule keeps a packet taken after an idle spell from catching up with the one before it, and the second brings the engine back to LAT after a stall. A dropped packet sets no T, though ``in_ready`` can stay low for a cycle or two after it. ``in_ready`` is also low while the payload FIFO (128 beats) lacks room, while all five header queue entries are taken, while zeros are added after an early ``in_eop``, during a core reset, and for one cycle between packets when a table request has waited for a free SRAM cycle.
 
 Control ring
 ------------
@@ -451,7 +451,7 @@ Registers
 
 Other addresses read 0 and ignore writes. Unused register bits read 0.
 
-A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. A table command with ``TABLE = 3`` completes at once with error set. A table write stores the low bits of the staging words in the entry (39 bits of ``DATA0`` to ``DATA2``, 256 bits of ``DATA0`` to ``DATA15``, 128 bits of ``DATA0`` to ``DATA7``). A table read replaces all 16 staging words with the entry, zero above its width. A snapshot copies all seven counters at once into the ``SNAP`` registers.
+A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. A table command with ``TABLE = 3`` completes at once with error set, and with dropped set as well while the core is in reset. A table write stores the low bits of the staging words in the entry (39 bits of ``DATA0`` to ``DATA2``, 256 bits of ``DATA0`` to ``DATA15``, 128 bits of ``DATA0`` to ``DATA7``). A table read replaces all 16 staging words with the entry, zero above its width. A snapshot copies all seven counters at once into the ``SNAP`` registers.
 
 Counters
 ~~~~~~~~

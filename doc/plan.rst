@@ -113,7 +113,7 @@ The action table is the only memory addressed from a port. ``in_action`` has 549
 Pacing
 ~~~~~~
 
-Every packet leaves more beats than it brings (``T >= B + 1``), so the ingress must hold back a sop or the latency of later packets would grow. It keeps a count of the output beats it still owes: it adds T in cycle 1 of every packet that is not dropped, subtracts the beats that transferred at the east port one cycle late (from a register beside the egress), and subtracts one more for a beat offered in the current cycle. A sop may be taken in the next cycle only if the count is at most LAT. In steady state this is the rule "a sop no earlier than T cycles after the previous one", and after a stall it holds sops back until the owed beats have drained, so that latency returns to LAT. ``T = ceil((P + 48 + 16n)/64)`` is formed in cycle 1 from ``P + 111``, registered from the port in cycle 0, and 16n from the action entry. A dropped packet adds nothing.
+Every packet leaves more beats than it brings (``T >= B + 1``), so the ingress must hold back a sop or the latency of later packets would grow. It keeps a count of the output beats it still owes: it adds T in cycle 1 of every packet that is not dropped, subtracts the beats that transferred at the east port one cycle late (from a register beside the egress), and subtracts one more for a beat offered in the current cycle. A sop may be taken in the next cycle only if the count is at most LAT and at least T cycles have passed since the previous sop. The second condition alone is the steady-state rule, and it keeps a packet taken after an idle spell from overtaking the departure slots of the one before it (a count of three owed beats says nothing about when they leave). The first brings latency back to LAT after a stall, when the owed beats leave back to back. ``T = ceil((P + 48 + 16n)/64)`` is formed in cycle 1 from ``P + 111``, registered from the port in cycle 0, and 16n from the action entry. A dropped packet adds nothing.
 
 ``in_ready`` is a register. Its next value is the AND of the pacing rule, payload FIFO room for the beats in flight, a free header queue credit (only where the next beat would be a sop), no zero fill in progress, no table hold, and no core reset in the next cycle.
 
@@ -200,7 +200,7 @@ Each domain has a reset controller with four states. The synchronized pin forces
 
 The registers behind a domain's ports see its reset one edge earlier than the rest through the controller's next state, so that ``in_ready``, ``out_valid`` and ``ring_out_valid`` are low in exactly the cycles in which the logic behind them is in reset.
 
-While the ring sees the core's request, it clears its request toggle, ends an open command with dropped set, and completes every new table or snapshot command at once with dropped set. While the core sees the ring's request, it clears its acknowledge toggle and its copy of the request toggle, and abandons a copied request that it has not yet performed.
+Both sides detect edges of the other's toggle rather than comparing levels. While the ring sees the core's request, it clears its request toggle, ends an open command with dropped set, and completes every new table or snapshot command at once with dropped set. The core's own reset clears its copy of the request toggle and abandons a copied request, but leaves its acknowledge toggle alone, because the ring may not yet see that reset and would take a flip as a completion. While the core sees the ring's request, and for one cycle after, it clears its acknowledge toggle and its copy of the request toggle and abandons a copied request. The extra cycle covers the two synchronizers resolving a cycle apart.
 
 Units
 -----
