@@ -3,7 +3,7 @@ include tools/tools.mk flow/flow.mk tools/verify.mk
 SIGNOFF ?= signoff
 CONFIG ?= signoff/tredegar_sre.toml
 
-.PHONY: all ci bench signoff-early check-vt lint help
+.PHONY: all ci bench signoff-early check-vt layout-image help
 
 all: place
 
@@ -27,3 +27,10 @@ check-vt: place
 
 # CI
 ci: bench place check-floorplan check-rules check-vt equiv scan-sim reset-x signoff-early
+
+# PICTURES
+LAYOUT_DEF ?= $(FLOW_BUILD)/placed.def
+LAYOUT_PNG ?= $(FLOW_BUILD)/reports/placed.png
+layout-image:
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit scripts/layout_image.tcl > $(LAYOUT_PNG).log 2>&1 || { tail -5 $(LAYOUT_PNG).log; exit 1; }

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - p1
+     - 8fa5220
+     - detailed placement
+     - +7.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,366
+     - `p1/record.rst`
