@@ -242,13 +242,15 @@ module sre_ring_node
     .gated_clk (staging_clk)
   );
 
-  always_ff @(posedge staging_clk) begin
-    if (rst) begin
-      ring_staging <= 256'd0;
-    end else if (complete && (ring_command == COMMAND_READ)) begin
-      ring_staging <= read_data;
-    end else if (write_staging) begin
-      ring_staging[16*command_address[3:0] +: 16] <= ring_in_data;
+  for (genvar k = 0; k < 16; k++) begin : g_staging
+    always_ff @(posedge staging_clk) begin
+      if (rst) begin
+        ring_staging[16 * k +: 16] <= 16'd0;
+      end else if (complete && (ring_command == COMMAND_READ)) begin
+        ring_staging[16 * k +: 16] <= read_data[16 * k +: 16];
+      end else if (write_staging && (command_address[3:0] == 4'(k))) begin
+        ring_staging[16 * k +: 16] <= ring_in_data;
+      end
     end
   end
 
