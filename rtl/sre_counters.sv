@@ -1,12 +1,14 @@
 // Event counters of the engine and their snapshot for the control ring.
-module sre_counters (
+module sre_counters
+  import sre_pkg::*;
+(
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
   input  logic          ev_packet_in,
   input  logic [13:0]   ev_bytes_in,
   input  logic          ev_packet_out,
-  input  logic [14:0]   ev_bytes_out,
+  input  logic [TOTAL_BITS-1:0] ev_bytes_out,
   input  logic          ev_action_error,
   input  logic          ev_framing_error,
   input  logic          ev_stall,
@@ -23,7 +25,7 @@ module sre_counters (
   logic        event_packet_in;
   logic [13:0] event_bytes_in;
   logic        event_packet_out;
-  logic [14:0] event_bytes_out;
+  logic [TOTAL_BITS-1:0] event_bytes_out;
   logic        event_action_error;
   logic        event_framing_error;
   logic        event_stall;
@@ -58,7 +60,7 @@ module sre_counters (
     step[0] = {23'd0, event_packet_in};
     step[1] = event_packet_in ? {10'd0, event_bytes_in} : 24'd0;
     step[2] = {23'd0, event_packet_out};
-    step[3] = event_packet_out ? {9'd0, event_bytes_out} : 24'd0;
+    step[3] = event_packet_out ? 24'(event_bytes_out) : 24'd0;
     step[4] = {23'd0, event_action_error};
     step[5] = {23'd0, event_framing_error};
     step[6] = {23'd0, event_stall};

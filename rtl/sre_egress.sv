@@ -1,5 +1,7 @@
 // East port with a two-entry skid buffer.
-module sre_egress (
+module sre_egress
+  import sre_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_next,             // reset in the next cycle
@@ -9,7 +11,7 @@ module sre_egress (
   input  logic         beat_sop,
   input  logic         beat_eop,
   input  logic [5:0]   beat_empty,
-  input  logic [14:0]  beat_total,
+  input  logic [TOTAL_BITS-1:0] beat_total,
   output logic         egress_ready,
 
   output logic         out_valid,
@@ -21,7 +23,7 @@ module sre_egress (
 
   output logic         out_fire_q,           // a beat transferred in the previous cycle
   output logic         event_packet_out,
-  output logic [14:0]  event_bytes_out,
+  output logic [TOTAL_BITS-1:0] event_bytes_out,
   output logic         event_stall
 );
 
@@ -33,11 +35,11 @@ module sre_egress (
   logic         skid_sop_q;
   logic         skid_eop_q;
   logic [5:0]   skid_empty_q;
-  logic [14:0]  skid_total_q;
+  logic [TOTAL_BITS-1:0] skid_total_q;
 
   logic         out_load;
   logic         offered;
-  logic [14:0]  out_total_q;
+  logic [TOTAL_BITS-1:0] out_total_q;
 
   assign out_load = ~out_valid | out_ready;
   assign offered  = skid_valid_q | beat_valid;

@@ -7,7 +7,7 @@ module sre_header_builder
 
   input  logic          packet_valid,
   input  logic          packet_compressed,
-  input  logic [3:0]    packet_entries,
+  input  logic [LIST_BITS-1:0] packet_entries,
   input  logic [13:0]   packet_length,
   input  logic [19:0]   packet_hash,
   input  logic [127:0]  template_source,
@@ -15,31 +15,31 @@ module sre_header_builder
   input  logic [7:0]    template_class,
   input  logic [7:0]    template_hops,
   input  logic [7:0]    template_next,
-  input  logic [1023:0] srh_entries,
+  input  logic [128*LIST_MAX-1:0] srh_entries,
   input  logic [127:0]  first_segment,
 
   output logic          header_write,
   output logic [8*HEADER_BYTES_MAX-1:0] header_bytes,   // byte j in bits 8j+7:8j
   output logic          header_long,         // H of 128 bytes or more
   output logic [1:0]    header_shift,        // (H mod 64) / 16
-  output logic [8:0]    header_more,         // output beats after the second
+  output logic [MORE_BITS-1:0] header_more,   // output beats after the second
   output logic          header_spill,        // the last beat holds only residue bytes
   output logic [5:0]    header_empty,
-  output logic [14:0]   header_total         // P + H
+  output logic [TOTAL_BITS-1:0] header_total   // P + H
 );
 
   // SIZES, CYCLE 5
   // With H = 48 + 16n, the beats after the second are (P + H - 65) div 64.
-  logic [14:0] list_bytes;
-  logic [14:0] total;
-  logic [8:0]  more;
+  logic [TOTAL_BITS-1:0] list_bytes;
+  logic [TOTAL_BITS-1:0] total;
+  logic [MORE_BITS-1:0]  more;
   logic [1:0]  shift;
   logic        spill;
 
-  assign list_bytes    = {7'd0, packet_entries, 4'd0};
-  assign total         = {1'b0, packet_length} + list_bytes + 15'd48;
-  assign more          = 9'(({1'b0, packet_length} + list_bytes - 15'd17) >> 6);
-  assign shift         = 2'(packet_entries + 4'd3);
+  assign list_bytes    = TOTAL_BITS'({packet_entries, 4'd0});
+  assign total         = TOTAL_BITS'(packet_length) + list_bytes + TOTAL_BITS'(48);
+  assign more          = MORE_BITS'((TOTAL_BITS'(packet_length) + list_bytes - TOTAL_BITS'(17)) >> 6);
+  assign shift         = 2'(packet_entries) + 2'd3;
 
   // The last payload bytes spill into a beat of their own when the final payload
   // beat, shifted by r, no longer fits.
@@ -48,8 +48,8 @@ module sre_header_builder
   // FIELDS, CYCLE 5
   logic          write_q;
   logic          compressed_q;
-  logic [3:0]    entries_q;
-  logic [14:0]   payload_length_q;
+  logic [LIST_BITS-1:0] entries_q;
+  logic [TOTAL_BITS-1:0] payload_length_q;
   logic [19:0]   hash_q;
   logic [127:0]  source_q;
   logic [63:0]   locator_q;
@@ -69,14 +69,14 @@ module sre_header_builder
     if (packet_valid) begin
       compressed_q     <= packet_compressed;
       entries_q        <= packet_entries;
-      payload_length_q <= total - 15'd40;
+      payload_length_q <= total - TOTAL_BITS'(40);
       hash_q           <= packet_hash;
       source_q         <= template_source;
       locator_q        <= template_locator;
       class_q          <= template_class;
       hops_q           <= template_hops;
       next_q           <= template_next;
-      header_long      <= (packet_entries > 4'd4);
+      header_long      <= (packet_entries > LIST_BITS'(4));
       header_shift     <= shift;
       header_more      <= more;
       header_spill     <= spill;
@@ -101,7 +101,7 @@ module sre_header_builder
     header_bytes[8 * 1 +: 8] = {class_q[3:0], hash_q[19:16]};
     header_bytes[8 * 2 +: 8] = hash_q[15:8];
     header_bytes[8 * 3 +: 8] = hash_q[7:0];
-    header_bytes[8 * 4 +: 8] = {1'b0, payload_length_q[14:8]};
+    header_bytes[8 * 4 +: 8] = 8'(payload_length_q >> 8);
     header_bytes[8 * 5 +: 8] = payload_length_q[7:0];
     header_bytes[8 * 6 +: 8] = 8'd43;
     header_bytes[8 * 7 +: 8] = hops_q;
@@ -112,10 +112,10 @@ module sre_header_builder
 
     // SRH
     header_bytes[8 * 40 +: 8] = next_q;
-    header_bytes[8 * 41 +: 8] = {3'd0, entries_q, 1'b0};
+    header_bytes[8 * 41 +: 8] = 8'({entries_q, 1'b0});
     header_bytes[8 * 42 +: 8] = 8'd4;
-    header_bytes[8 * 43 +: 8] = {4'd0, entries_q - 4'd1};
-    header_bytes[8 * 44 +: 8] = {4'd0, entries_q - 4'd1};
+    header_bytes[8 * 43 +: 8] = 8'(entries_q - LIST_BITS'(1));
+    header_bytes[8 * 44 +: 8] = 8'(entries_q - LIST_BITS'(1));
     for (int j = 0; j < LIST_MAX; j++) begin
       for (int k = 0; k < 16; k++) begin
         header_bytes[8 * (48 + 16 * j + k) +: 8] = srh_entries[128 * j + 127 - 8 * k -: 8];

@@ -11,20 +11,20 @@ module sre_header_queue
   input  logic [8*HEADER_BYTES_MAX-1:0] header_bytes,
   input  logic          header_long,
   input  logic [1:0]    header_shift,
-  input  logic [8:0]    header_more,
+  input  logic [MORE_BITS-1:0] header_more,
   input  logic          header_spill,
   input  logic [5:0]    header_empty,
-  input  logic [14:0]   header_total,
+  input  logic [TOTAL_BITS-1:0] header_total,
 
   // READ
   output logic          head_valid,
   output logic [511:0]  head_beat,
   output logic          head_long,
   output logic [1:0]    head_shift,
-  output logic [8:0]    head_more,
+  output logic [MORE_BITS-1:0] head_more,
   output logic          head_spill,
   output logic [5:0]    head_empty,
-  output logic [14:0]   head_total,
+  output logic [TOTAL_BITS-1:0] head_total,
   input  logic          head_step,           // the current header beat was sent
   input  logic          head_pop,            // and it was the last one of the entry
 
@@ -37,8 +37,9 @@ module sre_header_queue
   localparam int GROUPS = 8;                 // 8-byte groups of a beat
 
   // Header bits that the builder sets to constants are not stored: the version,
-  // payload length bit 15, next header, the unused bits of the extension length
-  // and segments left, routing type, flags and tag. Byte 44 repeats byte 43.
+  // the bits of the payload length, extension length and segments left that
+  // their values never reach, next header, routing type, flags and tag. Byte 44
+  // repeats byte 43.
   function automatic logic fixed_bit(int b);
     int byte_index;
     int bit_index;
@@ -46,12 +47,12 @@ module sre_header_queue
     bit_index  = b % 8;
     case (byte_index)
       0:       return bit_index >= 4;
-      4:       return bit_index == 7;
+      4:       return bit_index >= TOTAL_BITS - 8;
       6:       return 1'b1;
-      41:      return bit_index == 0 || bit_index >= 5;
+      41:      return bit_index == 0 || bit_index > LIST_BITS;
       42:      return 1'b1;
-      43:      return bit_index >= 4;
-      44:      return bit_index >= 4;
+      43:      return bit_index >= LIST_BITS;
+      44:      return bit_index >= LIST_BITS;
       45:      return 1'b1;
       46:      return 1'b1;
       47:      return 1'b1;
@@ -116,10 +117,10 @@ module sre_header_queue
   logic [BYTES*8-1:0] entry_bits  [DEPTH];
   logic               entry_long  [DEPTH];
   logic [1:0]         entry_shift [DEPTH];
-  logic [8:0]         entry_more  [DEPTH];
+  logic [MORE_BITS-1:0] entry_more [DEPTH];
   logic               entry_spill [DEPTH];
   logic [5:0]         entry_empty [DEPTH];
-  logic [14:0]        entry_total [DEPTH];
+  logic [TOTAL_BITS-1:0] entry_total [DEPTH];
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
@@ -147,10 +148,10 @@ module sre_header_queue
 
     logic        long_q;
     logic [1:0]  shift_q;
-    logic [8:0]  more_q;
+    logic [MORE_BITS-1:0]  more_q;
     logic        spill_q;
     logic [5:0]  empty_q;
-    logic [14:0] total_q;
+    logic [TOTAL_BITS-1:0] total_q;
 
     always_ff @(posedge entry_clk) begin
       long_q  <= header_long;
@@ -179,10 +180,10 @@ module sre_header_queue
   logic             after_valid;
   logic             after_long;
   logic [1:0]       after_shift;
-  logic [8:0]       after_more;
+  logic [MORE_BITS-1:0] after_more;
   logic             after_spill;
   logic [5:0]       after_empty;
-  logic [14:0]      after_total;
+  logic [TOTAL_BITS-1:0] after_total;
 
   assign stay_written  = header_write & |(write_q & read_q);
   assign after_written = header_write & |(write_q & after_q);
@@ -198,10 +199,10 @@ module sre_header_queue
     for (int e = 0; e < DEPTH; e++) begin
       after_long  = after_long  | (after_q[e] & entry_long[e]);
       after_shift = after_shift | ({2{after_q[e]}} & entry_shift[e]);
-      after_more  = after_more  | ({9{after_q[e]}} & entry_more[e]);
+      after_more  = after_more  | ({MORE_BITS{after_q[e]}} & entry_more[e]);
       after_spill = after_spill | (after_q[e] & entry_spill[e]);
       after_empty = after_empty | ({6{after_q[e]}} & entry_empty[e]);
-      after_total = after_total | ({15{after_q[e]}} & entry_total[e]);
+      after_total = after_total | ({TOTAL_BITS{after_q[e]}} & entry_total[e]);
     end
   end
 

@@ -21,7 +21,7 @@ module sre_ingress
   output logic          sop_slot,           // a sop can be taken this cycle
   input  logic          entry_valid,
   input  logic          entry_error,
-  input  logic [3:0]    entry_n,
+  input  logic [LIST_BITS-1:0] entry_n,
 
   input  logic          credit_return,
   input  logic          out_valid,
@@ -213,7 +213,7 @@ module sre_ingress
   // The next in_ready counts a packet as sent even when its action entry is in error, because the error
   // comes late out of the table. A packet dropped for it only delays the next sop.
   assign length_beats = length_units[10:2];
-  assign extra_beats = 2'(({2'b0, length_units[1:0]} + entry_n) >> 2);
+  assign extra_beats = 2'(({2'b0, length_units[1:0]} + 4'(entry_n)) >> 2);
   assign add_guess = entry_valid && !length_zero;
   assign add_beats = add_guess && !entry_error;
   assign owed_less = owed - OWED_BITS'(out_fire_q);

@@ -1,5 +1,7 @@
 // Header insertion and payload realignment.
-module sre_insertion (
+module sre_insertion
+  import sre_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
 
@@ -8,10 +10,10 @@ module sre_insertion (
   input  logic [511:0] head_beat,
   input  logic         head_long,
   input  logic [1:0]   head_shift,
-  input  logic [8:0]   head_more,
+  input  logic [MORE_BITS-1:0] head_more,
   input  logic         head_spill,
   input  logic [5:0]   head_empty,
-  input  logic [14:0]  head_total,
+  input  logic [TOTAL_BITS-1:0] head_total,
   output logic         head_step,
   output logic         head_pop,
 
@@ -27,7 +29,7 @@ module sre_insertion (
   output logic         beat_sop,
   output logic         beat_eop,
   output logic [5:0]   beat_empty,
-  output logic [14:0]  beat_total
+  output logic [TOTAL_BITS-1:0] beat_total
 );
 
   // BEAT STATE
@@ -41,13 +43,13 @@ module sre_insertion (
   logic        take_q;            // the beat consumes a payload beat
   logic        step_q;            // the beat uses the head entry
   logic        pop_q;             // and uses it for the last time
-  logic [8:0]  count_q;           // beats after this one
+  logic [MORE_BITS-1:0] count_q;  // beats after this one
 
   // PACKET
   logic [1:0]  shift_q;
   logic        spill_q;
   logic [5:0]  empty_q;
-  logic [14:0] total_q;
+  logic [TOTAL_BITS-1:0] total_q;
   logic [63:0] keep_q;            // bytes of the last beat within the packet
 
   logic [383:0] residue_q;        // lanes 1 to 3 of the last payload beat taken
@@ -61,7 +63,7 @@ module sre_insertion (
   logic        next_take;
   logic        next_step;
   logic        next_pop;
-  logic [8:0]  next_count;
+  logic [MORE_BITS-1:0] next_count;
   logic [1:0]  next_shift;
   logic        next_spill;
   logic [63:0] next_keep;
@@ -93,8 +95,8 @@ module sre_insertion (
   assign next_shift = at_first_q ? head_shift : shift_q;
   assign next_spill = at_first_q ? head_spill : spill_q;
   assign next_keep  = at_first_q ? head_keep : keep_q;
-  assign next_count = at_first_q ? head_more : count_q - 9'd1;
-  assign next_last  = ~last_q & (at_first_q ? (head_more == 9'd0) : (count_q == 9'd1));
+  assign next_count = at_first_q ? head_more : count_q - MORE_BITS'(1);
+  assign next_last  = ~last_q & (at_first_q ? (head_more == '0) : (count_q == MORE_BITS'(1)));
 
   always_comb begin
     case (next_shift)

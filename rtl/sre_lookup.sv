@@ -15,7 +15,7 @@ module sre_lookup
   // ENTRY DECODE, CYCLE 1
   output logic         entry_valid,
   output logic         entry_error,
-  output logic [3:0]   entry_n,
+  output logic [LIST_BITS-1:0] entry_n,
 
   // POOL READS, CYCLES 2 AND 3
   output logic         pool_read,
@@ -25,9 +25,9 @@ module sre_lookup
   // PACKET, CYCLES 4 AND 5
   output logic         packet_valid,         // cycle 5 only
   output logic [1:0]   packet_rotate,        // p mod 4
-  output logic [3:0]   packet_list_length,   // L
+  output logic [LIST_BITS-1:0] packet_list_length,   // L
   output logic         packet_compressed,
-  output logic [3:0]   packet_entries,       // n
+  output logic [LIST_BITS-1:0] packet_entries,       // n
   output logic [13:0]  packet_length,        // P
   output logic [19:0]  packet_hash,
   output logic [127:0] template_source,
@@ -101,7 +101,7 @@ module sre_lookup
   logic [5:0]  template_select;
   logic [11:0] list_end;
   logic        list_error;
-  logic [3:0]  entries;
+  logic [LIST_BITS-1:0] entries;
   logic        good;
   logic [8:0]  row_low;
   logic [8:0]  row_high;
@@ -115,7 +115,7 @@ module sre_lookup
   assign list_end   = {1'b0, pointer} + {8'd0, list_length};
   assign list_error = (list_length == 4'd0) | (list_length > 4'(LIST_MAX))
                     | (list_end[11] & (list_end[10:0] != 11'd0));
-  assign entries    = compressed ? 4'((list_length + 4'd3) >> 2) : list_length;
+  assign entries    = LIST_BITS'(compressed ? ((list_length + 4'd3) >> 2) : list_length);
   assign good       = valid1_q & ~list_error & (length1_q != 14'd0);
 
   assign entry_valid = valid1_q;
@@ -138,10 +138,10 @@ module sre_lookup
   // CYCLE 2 REGISTERS
   logic        valid2_q;
   logic [1:0]  rotate2_q;
-  logic [3:0]  list_length2_q;
+  logic [LIST_BITS-1:0] list_length2_q;
   logic        compressed2_q;
   logic [5:0]  template2_q;
-  logic [3:0]  entries2_q;
+  logic [LIST_BITS-1:0] entries2_q;
   logic [13:0] length2_q;
   logic [19:0] hash2_q;
   logic [35:0] rows_q;
@@ -149,7 +149,7 @@ module sre_lookup
   always_ff @(posedge clk) begin
     if (valid1_q) begin
       rotate2_q      <= pointer[1:0];
-      list_length2_q <= list_length;
+      list_length2_q <= LIST_BITS'(list_length);
       compressed2_q  <= compressed;
       template2_q    <= template_select;
       entries2_q     <= entries;
@@ -201,7 +201,7 @@ module sre_lookup
     end else begin
       valid2_q        <= good;
       valid3_q        <= valid2_q;
-      second3_q       <= valid2_q & (list_length2_q > 4'd4);
+      second3_q       <= valid2_q & (list_length2_q > LIST_BITS'(4));
       template_done_q <= template_perform;
     end
   end

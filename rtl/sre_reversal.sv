@@ -1,14 +1,16 @@
 // Segment list reversal and C-SID packing.
-module sre_reversal (
+module sre_reversal
+  import sre_pkg::*;
+(
   input  logic          clk,
 
   input  logic          packet_valid,
   input  logic [1:0]    packet_rotate,
-  input  logic [3:0]    packet_list_length,
+  input  logic [LIST_BITS-1:0] packet_list_length,
   input  logic          packet_compressed,
   input  logic [1023:0] bank_entries,
 
-  output logic [1023:0] srh_entries,         // SRH entry j in bits 128j+127:128j, zero from n up
+  output logic [128*LIST_MAX-1:0] srh_entries,   // SRH entry j in bits 128j+127:128j, zero from n up
   output logic [127:0]  first_segment
 );
 
@@ -23,16 +25,16 @@ module sre_reversal (
   // List entry k sits in bank register 4 * (k div 4) + (p + k) mod 4. SRH entry j
   // takes list entry L - 1 - j, and nothing for j of L and more. Rotate and
   // reverse are folded into one one-hot select per SRH entry.
-  logic [7:0] select_q [8];
+  logic [7:0] select_q [LIST_MAX];
   logic [3:0] first_select_q;
-  logic [7:0] select_next [8];
+  logic [7:0] select_next [LIST_MAX];
   logic [3:0] first_select_next;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < LIST_MAX; j++) begin
       select_next[j] = '0;
-      for (int k = 0; k < 8; k++) begin
-        if (4'(j + k + 1) == packet_list_length) begin
+      for (int k = 0; k < LIST_MAX; k++) begin
+        if (j + k + 1 == int'(packet_list_length)) begin
           select_next[j][4 * (k / 4) + ((int'(packet_rotate) + k) % 4)] = 1'b1;
         end
       end
@@ -48,14 +50,14 @@ module sre_reversal (
   end
 
   // ROTATE AND REVERSE, CYCLE 5
-  logic [127:0] reversed_q [8];
+  logic [127:0] reversed_q [LIST_MAX];
   logic [127:0] first_q;
   logic         compressed_q;
-  logic [127:0] reversed_next [8];
+  logic [127:0] reversed_next [LIST_MAX];
   logic [127:0] first_segment_next;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < LIST_MAX; j++) begin
       reversed_next[j] = '0;
       for (int s = 0; s < 8; s++) begin
         reversed_next[j] = reversed_next[j] | ({128{select_q[j][s]}} & bank[s]);
@@ -77,15 +79,16 @@ module sre_reversal (
 
   // PACK, CYCLE 6
   // A compressed list puts reversed C-SIDs 4j to 4j + 3 into SRH entry j, low word
-  // first. With at most eight C-SIDs only entries 0 and 1 are used.
-  for (genvar j = 0; j < 8; j++) begin : g_entry
+  // first. Only the first PACKED_MAX entries can hold C-SIDs.
+  for (genvar j = 0; j < LIST_MAX; j++) begin : g_entry
     logic [127:0] packed_entry;
 
-    if (j < 2) begin : g_packed
-      assign packed_entry = {reversed_q[4 * j + 3][31:0], reversed_q[4 * j + 2][31:0],
-                             reversed_q[4 * j + 1][31:0], reversed_q[4 * j][31:0]};
-    end else begin : g_empty
-      assign packed_entry = '0;
+    for (genvar i = 0; i < 4; i++) begin : g_word
+      if (j < PACKED_MAX && 4 * j + i < LIST_MAX) begin : g_csid
+        assign packed_entry[32 * i +: 32] = reversed_q[4 * j + i][31:0];
+      end else begin : g_zero
+        assign packed_entry[32 * i +: 32] = '0;
+      end
     end
 
     assign srh_entries[128 * j +: 128] = compressed_q ? packed_entry : reversed_q[j];

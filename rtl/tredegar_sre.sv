@@ -53,7 +53,7 @@ module tredegar_sre
   logic          sop_slot;
   logic          entry_valid;
   logic          entry_error;
-  logic [3:0]    entry_n;
+  logic [LIST_BITS-1:0] entry_n;
   logic          table_hold;
 
   // SEGMENT LIST AND HEADER
@@ -63,9 +63,9 @@ module tredegar_sre
   logic [1023:0] bank_entries;
   logic          packet_valid;
   logic [1:0]    packet_rotate;
-  logic [3:0]    packet_list_length;
+  logic [LIST_BITS-1:0] packet_list_length;
   logic          packet_compressed;
-  logic [3:0]    packet_entries;
+  logic [LIST_BITS-1:0] packet_entries;
   logic [13:0]   packet_length;
   logic [19:0]   packet_hash;
   logic [127:0]  template_source;
@@ -73,24 +73,24 @@ module tredegar_sre
   logic [7:0]    template_class;
   logic [7:0]    template_hops;
   logic [7:0]    template_next;
-  logic [1023:0] srh_entries;
+  logic [128*LIST_MAX-1:0] srh_entries;
   logic [127:0]  first_segment;
   logic          header_write;
   logic [8*HEADER_BYTES_MAX-1:0] header_bytes;
   logic          header_long;
   logic [1:0]    header_shift;
-  logic [8:0]    header_more;
+  logic [MORE_BITS-1:0] header_more;
   logic          header_spill;
   logic [5:0]    header_empty;
-  logic [14:0]   header_total;
+  logic [TOTAL_BITS-1:0] header_total;
   logic          head_valid;
   logic [511:0]  head_beat;
   logic          head_long;
   logic [1:0]    head_shift;
-  logic [8:0]    head_more;
+  logic [MORE_BITS-1:0] head_more;
   logic          head_spill;
   logic [5:0]    head_empty;
-  logic [14:0]   head_total;
+  logic [TOTAL_BITS-1:0] head_total;
   logic          head_step;
   logic          head_pop;
   logic          credit_return;
@@ -114,7 +114,7 @@ module tredegar_sre
   logic          beat_sop;
   logic          beat_eop;
   logic [5:0]    beat_empty;
-  logic [14:0]   beat_total;
+  logic [TOTAL_BITS-1:0] beat_total;
   logic          out_fire_q;
 
   // COUNTER EVENTS
@@ -123,7 +123,7 @@ module tredegar_sre
   logic          ev_action_error;
   logic          ev_framing_error;
   logic          ev_packet_out;
-  logic [14:0]   ev_bytes_out;
+  logic [TOTAL_BITS-1:0] ev_bytes_out;
   logic          ev_stall;
 
   // TABLE ACCESS
