@@ -254,7 +254,7 @@ Action entry
      - reserved
      - stored and read back, not used
 
-The entry is an action error when ``L = 0``, ``L > LIST_MAX`` (8) or ``p + L > 2048``. A packet with an action error is dropped whole and counted. Its beats are taken and discarded up to and including the first beat with ``in_eop``.
+The entry is an action error when ``L = 0``, ``L > LIST_MAX`` (6) or ``p + L > 2048``. A packet with an action error is dropped whole and counted. Its beats are taken and discarded up to and including the first beat with ``in_eop``.
 
 Template entry
 ~~~~~~~~~~~~~~
@@ -285,7 +285,7 @@ The pool holds 2048 entries of 128 bits. An uncompressed list of L segments take
 Header
 ~~~~~~
 
-The list gives ``n = L`` entries in the SRH, or ``n = ceil(L/4)`` when compressed, and ``H = 48 + 16n`` bytes (64 to 176).
+The list gives ``n = L`` entries in the SRH, or ``n = ceil(L/4)`` when compressed, and ``H = 48 + 16n`` bytes (64 to 144).
 
 .. list-table::
    :header-rows: 1

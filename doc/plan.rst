@@ -6,7 +6,7 @@ Tredegar-SRE is the SRv6 encapsulation engine in the transmit path of an 800G DP
 Sizes
 -----
 
-``LIST_MAX`` is the longest segment list, 8. It sets everything else:
+``LIST_MAX`` is the longest segment list, 6. It sets everything else:
 
 .. list-table::
    :header-rows: 1
@@ -15,10 +15,10 @@ Sizes
      - Value
      - From
    * - SRH entries n
-     - 1 to 8
+     - 1 to 6
      - L, or ``ceil(L/4)`` when compressed
    * - header length H
-     - 64 to 176 bytes
+     - 64 to 144 bytes
      - ``48 + 16n``
    * - payload shift r
      - 0, 16, 32 or 48 bytes
@@ -27,8 +27,8 @@ Sizes
      - 1 or 2
      - four entries a read
    * - header queue entry
-     - 1408 bits
-     - 176 bytes
+     - 1152 bits
+     - 144 bytes
    * - latency LAT
      - 8 cycles
      - pipeline below
@@ -36,7 +36,7 @@ Sizes
      - 5
      - ``ceil(loop/2)`` for a credit loop of 9 to 10 cycles
 
-Nine or ten segments would need a third pool read and break the two-cycle lookup, so ``LIST_MAX`` stays within 6 to 8.
+Nine or ten segments would need a third pool read and break the two-cycle lookup, so ``LIST_MAX`` stays within 6 to 8. The RTL is sized from ``LIST_MAX``, and the trial netlist was placed at 6, 7 and 8. The plan's ledger of 50,000 placed instances is met by none of them, and 6 comes nearest (run l1), so 6 it is. Lists of 7 and 8 segments are action errors.
 
 Memories
 --------
@@ -225,7 +225,7 @@ Units
    * - ``sre_header_builder``
      - IPv6 header and SRH aligned to byte 0, metadata for insertion
    * - ``sre_header_queue``
-     - five 1408-bit entries, one clock gate each, credit return
+     - five entries of ``48 + 16 LIST_MAX`` bytes, one clock gate each, credit return
    * - ``sre_payload_fifo``
      - four 64x256 macros, write and read slots, read buffer
    * - ``sre_insertion``
@@ -256,7 +256,7 @@ Ingress and lookup
 - ``lookup_issue`` is high in cycle 0, when a sop beat that opens a packet transfers. The action table takes its address straight from ``in_action`` in that cycle.
 - ``action_free`` is high, from registered state alone, in every cycle in which ``lookup_issue`` cannot rise.
 - ``sop_length`` and ``sop_hash`` are registered at the end of cycle 0 and held until the next issue.
-- In cycle 1 the lookup returns ``entry_valid``, ``entry_error`` (an action error) and ``entry_n`` (n, 1 to 8), straight from the macro output. The ingress forms the drop decision (``entry_error`` or a length of 0) and ``T = (P + 111 + 16n) >> 6`` from a register that holds ``P + 111``. The lookup treats a length of 0 as a drop too and issues no pool or template read for it.
+- In cycle 1 the lookup returns ``entry_valid``, ``entry_error`` (an action error) and ``entry_n`` (n, 1 to ``LIST_MAX``), straight from the macro output. The ingress forms the drop decision (``entry_error`` or a length of 0) and ``T = (P + 111 + 16n) >> 6`` from a register that holds ``P + 111``. The lookup treats a length of 0 as a drop too and issues no pool or template read for it.
 
 Header queue and ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~

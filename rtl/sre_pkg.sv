@@ -1,7 +1,7 @@
 // Sizes shared by the Tredegar-SRE units.
 package sre_pkg;
 
-  localparam int LIST_MAX = 8;                             // longest segment list
+  localparam int LIST_MAX = 6;                             // longest segment list, set from the instance ledger
   localparam int LAT = 8;                                  // sop in to first beat out, cycles
   localparam int HEADER_QUEUE_DEPTH = 5;
   localparam int FIFO_BEATS = 128;

@@ -26,3 +26,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - not run
      - 10,366
      - `p1/record.rst`
+   * - l1
+     - 037375b
+     - clock tree, at LIST_MAX 6, 7, 8
+     - +31.5, +35.7, +33.6
+     - 0
+     - +5.6, +6.2, +5.3
+     - not run
+     - not run
+     - not recorded
+     - `l1/record.rst`
