@@ -19,17 +19,17 @@ First review
      - Without pacing, 64-byte packets with two-segment lists (H = 80, three output beats) taken every second cycle leave at 9, 12, 15 cycles and so on, so the sixth packet sees 14 cycles and latency grows until the queues fill.
      - high
      - The action table is addressed from the port, T is known in cycle 1, and the ingress holds a sop back until the owed beats allow it. LAT is 8.
-     - every run with ``out_ready`` high asserts LAT on every packet (workload, lists, errors, tables); the spread goal
+     - every run with ``out_ready`` high asserts LAT on every packet (workload, lists, errors, tables); under backpressure no sop is taken while more than LAT beats are owed (random); the spread goal
    * - R2
      - Four header queue entries against a credit loop of 8 to 9 cycles give 0.89 beats per cycle for H = 80 and P = 40.
      - high
      - Five entries, ``ceil(loop/2)``; timing stages go after the queue.
-     - workload reaches ``beats_per_cycle`` 1.0 with two-beat packets
+     - workload reaches ``beats_per_cycle`` 1.0 with 400 two-beat packets (H = 80, P up to 48), beats exactly T apart
    * - R3
      - Compressed lists of 5 to 8 with P up to 48 keep the pool reading every cycle, and a ring write that held the next lookup made an accepted packet late.
      - medium
      - A table request uses free SRAM cycles and, failing that, a gap in ``in_ready`` before a sop. A pool write goes to the macro that the read leaves idle.
-     - tables, with LAT asserted on every packet
+     - tables (compressed lists of 5 and 6 with P up to 48, writes to every table in traffic), with LAT asserted on every packet and one output beat every cycle across template and action writes
    * - R4
      - p = 2045 with L = 4 needs entry 2048, which a 9-bit row turns into entry 0.
      - low
@@ -44,7 +44,7 @@ First review
      - A core reset with a request open cleared the acknowledge, so the ring took the write as done; a ring reset while the core answered flipped the request toggle and made the core perform a write nobody issued.
      - high
      - Each reset is passed to the other domain and clears the handshake on both sides; the core copies a request on its toggle; the ring sets dropped for an open request.
-     - core_reset and ring_reset (pending write, read-back, status bits)
+     - core_reset, ring_reset and mix (pending write, read-back, status bits)
    * - R7
      - A ring reset released between a command word and its data word made the node take the data word as a command, and every later frame one word out of step.
      - high
@@ -54,7 +54,7 @@ First review
      - With asynchronous assertion and synchronous action, a beat could be taken by logic already in reset.
      - medium
      - Both reset edges are synchronized, and the port registers see the reset one edge ahead, so they are low in exactly the reset cycles.
-     - assertion in every run that no port transfers in a reset cycle; core_reset at every phase of a packet
+     - assertion in every run that no port transfers in a reset cycle; core_reset, ring_reset, pulses and mix
    * - R9
      - After a core reset in mid-packet the ingress opened a packet on a middle beat with a random action and length.
      - medium
