@@ -8,14 +8,14 @@ CONFIG ?= signoff/tredegar_sre.toml
 all: place
 
 help:
-	@echo "make ci          what CI runs: lock, design and bench checks, the flow through placement,"
+	@echo "make ci          what CI runs: lock, design, bench, coverage and mutant checks, the flow through placement,"
 	@echo "                 its floorplan and rule checks, equivalence, early sign-off and own checks"
 	@echo "make place       synthesis, floorplan, scan and placement into $(FLOW_BUILD)"
 	@echo "make signoff     every stage to GDS, then the whole sign-off run and own checks"
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
 
 # EARLY SIGN-OFF
 signoff-early: place
