@@ -260,7 +260,11 @@ foreach net [$block getNets] {
     foreach box [$wire getWires] {
       set layer [$box getTechLayer]
       if {[$box isVia]} {
-        set layer [[$box getBlockVia] getTopLayer]
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layer [$via getTopLayer]
       }
       if {[$layer getRoutingLevel] > 7} {
         fault "layers: [$net getName] has metal on [$layer getName]"
