@@ -22,3 +22,8 @@ GATE_SIM_RUN = $(SIM_RUN) -nospecify
 
 # EQUIVALENCE
 EQUIV ?= eqcheck
+
+# LAYOUT HOOKS
+# Steps of laypnr's own that the layout stages call at named points (run_hook in flow/setup_corners.tcl).
+PNR_HOOKS ?= tools/layout_hooks.tcl
+export PNR_HOOKS

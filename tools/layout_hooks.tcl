@@ -1,0 +1,12 @@
+# TRUNK LAYERS
+# The router's -clock layer range treats a clock gate's clock input as a leaf, so the nets into clock gates are
+# held to the clock layers one by one.
+proc hook_clock_trunk_layers {nets layers} {
+  set_net_routing -layers $layers [lmap net $nets {get_nets [$net getName]}]
+}
+
+# ROUTER MARKERS
+# The router's checker, run afresh on the finished layout.
+proc hook_route_markers {report} {
+  detailed_route -check_only -output_drc $report
+}
