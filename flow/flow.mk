@@ -17,10 +17,11 @@ corner_libs = $(foreach tag,$(VT_TAGS),\
 MACROS ?= fakeram7_2048x39 fakeram7_64x256 fakeram_256x128
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
+FAST_LIBS = $(call corner_libs,FF) $(MACRO_LIBS)
 TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach tag,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
-export TOP THREADS KIT SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export TOP THREADS KIT SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 
 # SOURCES
 RTL_DIR ?= rtl
@@ -45,7 +46,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place flow-clean FORCE
+.PHONY: synth floorplan place cts route eco finish flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -104,18 +105,98 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.key
 
 place: $(FLOW_BUILD)/placed.odb
 
+# CLOCK TREE
+# From here on the stages time the slow and the fast corner together.
+CORNER_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl rules.tcl cell_classes.tcl clock_nets.tcl) $(PNR_HOOKS)
+CTS_KEY_FILES = $(FLOW_BUILD)/placed.odb $(FUNC_SDC) $(FAST_LIBS) $(CORNER_SCRIPTS) flow/cts.tcl
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb FORCE
+	$(call stage_key,$(CTS_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
+	$(call run_layout,cts,cts,DATABASE=$(FLOW_BUILD)/placed.odb)
+
+cts: $(FLOW_BUILD)/cts.odb
+
+# ROUTING
+ROUTE_KEY_FILES = $(FLOW_BUILD)/cts.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/route.tcl
+$(FLOW_BUILD)/routed.key: $(FLOW_BUILD)/cts.odb FORCE
+	$(call stage_key,$(ROUTE_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
+
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.key
+	$(call run_layout,route,routed,DATABASE=$(FLOW_BUILD)/cts.odb)
+
+route: $(FLOW_BUILD)/routed.odb
+
+# ECO
+# A scripted round on the routed database for the last timing misses, with an incremental route.
+ECO_KEY_FILES = $(FLOW_BUILD)/routed.odb $(FUNC_SDC) $(SCAN_SDC) $(CORNER_SCRIPTS) flow/eco.tcl
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/routed.odb FORCE
+	$(call stage_key,$(ECO_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
+	$(call run_layout,eco,eco,DATABASE=$(FLOW_BUILD)/routed.odb)
+
+eco: $(FLOW_BUILD)/eco.odb
+
+# FINAL LAYOUT
+# The GDS merges the DEF with the cells' layouts, with LEF paths written out in full in a run-time copy of
+# the kit's KLayout technology, since relative ones count from the DEF's folder.
+FINAL_KEY_FILES = $(FLOW_BUILD)/eco.odb $(FUNC_SDC) $(CORNER_SCRIPTS) flow/finish.tcl
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT ?= klayout
+$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/eco.odb FORCE
+	$(call stage_key,$(FINAL_KEY_FILES) $(CELL_GDS),$(PNR_DONT_USE) $(THREADS))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
+	$(call run_layout,finish,final,DATABASE=$(FLOW_BUILD)/eco.odb)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(FLOW_BUILD) > $(FLOW_BUILD)/logs/klayout_tech.log 2>&1
+	@echo GDS of $(TOP)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/final.tmp.gds \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@mv $(FLOW_BUILD)/final.tmp.gds $(FLOW_BUILD)/final.gds
+
+finish: $(FLOW_BUILD)/final.odb
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # CHECKS
-.PHONY: check-floorplan check-rules
+.PHONY: check-floorplan check-rules check-clock-tree
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	@echo floorplan and scan check
 	@FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def PLACED_DEF=$(FLOW_BUILD)/placed.def \
 	$(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
 	sed -n '/^scan chain\|^floorplan\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
-check-rules: $(FLOW_BUILD)/placed.odb
-	@echo manufacturability rule check
-	@RULES_DEF=$(FLOW_BUILD)/placed.def $(PNR_RUN) scripts/check_rules.tcl > $(FLOW_BUILD)/logs/check_rules.log 2>&1; \
+# RULES_STAGE=final checks the routed layout.
+RULES_STAGE ?= placed
+check-rules: $(FLOW_BUILD)/$(RULES_STAGE).odb
+	@echo manufacturability rule check on $(RULES_STAGE).def
+	@RULES_DEF=$(FLOW_BUILD)/$(RULES_STAGE).def $(PNR_RUN) scripts/check_rules.tcl > $(FLOW_BUILD)/logs/check_rules.log 2>&1; \
 	status=$$?; sed -n '/^padding\|^stripes\|^clock trunks\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_rules.log; exit $$status
+
+CLOCK_STAGE ?= final
+check-clock-tree: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	@echo clock tree check on $(CLOCK_STAGE).def
+	@CLOCK_DEF=$(FLOW_BUILD)/$(CLOCK_STAGE).def CLOCK_SPEF=$(FLOW_BUILD)/check_clock_tree.spef \
+	$(PNR_RUN) scripts/check_clock_tree.tcl \
+	> $(FLOW_BUILD)/logs/check_clock_tree.log 2>&1; status=$$?; \
+	sed -n '/^core_clk\|^port registers\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_clock_tree.log; exit $$status
+
+# POWER FEED POINTS
+# Prints the [power] sources of the sign-off configuration from the final DEF.
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/final.odb
+	@POWER_DEF=$(FLOW_BUILD)/final.def $(PNR_RUN) scripts/power_sources.tcl 2>$(FLOW_BUILD)/logs/power_sources.log | sed -n '/^\[power\]/,$$p'
+
+# LAYOUT PICTURE
+# Drawn by KLayout from the GDS, because OpenROAD's offscreen save_image wrote no file here (GUI-0078).
+.PHONY: picture
+picture: $(FLOW_BUILD)/reports/layout.png
+$(FLOW_BUILD)/reports/layout.png: $(FLOW_BUILD)/final.odb
+	@$(KLAYOUT) -zz -rd gds=$(FLOW_BUILD)/final.gds -rd png=$@ -rd width=1200 -rd height=600 \
+	  -r scripts/layout_picture.py > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }

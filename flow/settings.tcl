@@ -62,3 +62,30 @@ set scan_band 10.0                       ;# height of the bands that order flops
 set place_density 0.55
 set place_seed 1
 set timing_paths_per_unit 5
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30                    ;# ps, the port register window
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts_setup_margin 10                  ;# ps
+set cts_hold_margin 5                    ;# ps
+
+# ROUTING
+set route_adjustment 0.25                ;# share of each layer's tracks kept back at global route
+set route_setup_margin 5                 ;# ps
+set route_hold_margin 2                  ;# ps
+set route_least_wns -18                  ;# ps, 2% of the period, to start detailed routing
+set route_time_limit 2400                ;# s of detailed routing
+# Rows take fillers of the threshold voltage of their neighbours, so both flavours are listed.
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ECO
+set eco_setup_margin 5                   ;# ps on extracted wires
+set eco_hold_margin 3                    ;# ps

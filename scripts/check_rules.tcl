@@ -30,7 +30,9 @@ set site_width [$site getWidth]
 set rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  # Fillers and decaps may stand in a padding site: the site stays free of logic, and the kit's DRC wants
+  # every row filled.
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]

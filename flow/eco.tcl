@@ -1,0 +1,60 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] rules.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+# One repair round on the routed layout: the cells of the round are placed among the fixed ones, and the
+# router reroutes only the nets whose pins changed or moved.
+proc repair_round {args} {
+  remove_fillers
+  unset_dont_use $::hold_buffers
+  run_hook clock_trunk_layers [clock_trunk_nets] $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
+  global_route -start_incremental
+  repair_timing {*}$args
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $::signal_layers -] bottom top
+  detailed_route -output_drc $::env(STAGE_REPORTS)/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  read_extracted_parasitics [string map {.odb.tmp .spef} $::env(STAGE_DB)]
+}
+
+proc slacks {} {
+  list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]
+}
+
+# FUNCTIONAL MODE
+read_extracted_parasitics [string map {.odb.tmp .spef} $env(STAGE_DB)]
+set functional_before [slacks]
+set rounds {}
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
+  repair_round -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  lappend rounds functional
+}
+set functional_after [slacks]
+
+# SCAN SHIFT HOLD
+# In the functional mode scan_en is held low, so its paths into the scan enables are timed in the shift mode
+# alone. Its constraints are read over the functional ones, with the case on scan_en lifted, for a hold round.
+read_sdc $env(SCAN_SDC)
+unset_case_analysis [get_ports scan_en]
+set shift_before [worst_slack -min]
+if {$shift_before < $eco_hold_margin} {
+  repair_round -hold -hold_margin $eco_hold_margin
+  lappend rounds scan_shift
+}
+set shift_after [worst_slack -min]
+
+# RESULTS
+set summary [open $env(STAGE_REPORTS)/eco.rpt w]
+puts $summary "repair rounds: [expr {[llength $rounds] ? [join $rounds {, }] : {none}}]"
+puts $summary [format "functional before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" {*}$functional_before]
+puts $summary [format "functional after:  setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" {*}$functional_after]
+puts $summary [format "scan shift hold WNS: %.1f ps before, %.1f ps after" $shift_before $shift_after]
+close $summary
+
+write_db $env(STAGE_DB)
+write_def $env(STAGE_DEF)

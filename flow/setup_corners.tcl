@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $env(THREADS)
+
+# LIBRARIES BY CORNER
+# From the clock tree on, repair sees setup and hold at the slow and the fast corner together. The SRAMs have a
+# typical view only, which both corners read.
+define_corners slow fast
+foreach lib $env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+# DESIGN
+read_db $env(DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# CONSTRAINTS
+# Stages behind the clock tree set ::clock_tree_built first, so that the clocks are propagated and the port
+# budgets count from the mean arrival at the registers.
+read_sdc $env(FUNC_SDC)
+source $env(KIT)/setRC.tcl
+set_dont_use $env(PNR_DONT_USE)
+
+# TOOL HOOKS
+# A tool may add steps of its own at named points of a stage, from the file that PNR_HOOKS names.
+if {[info exists env(PNR_HOOKS)] && $env(PNR_HOOKS) ne ""} {
+  source $env(PNR_HOOKS)
+}
+proc run_hook {name args} {
+  if {[llength [info commands ::hook_$name]]} {
+    ::hook_$name {*}$args
+  }
+}
+
+# EXTRACTED PARASITICS
+# The timer reads the extraction through a SPEF file, once for each corner, since the kit has one set of rules.
+proc read_extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
