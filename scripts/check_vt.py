@@ -5,6 +5,7 @@ import sys
 
 LIMIT_PCT = 25.0
 FLAVOR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 def masters_from_def(text):
@@ -22,7 +23,10 @@ def main(path):
     text = open(path).read()
     masters = masters_from_def(text) if path.endswith(".def") else masters_from_verilog(text)
     counts = {"SL": 0, "L": 0, "R": 0}
+    # Fillers, taps and decaps would dilute the share, so only logic cells count.
     for master in masters:
+        if PHYSICAL.match(master):
+            continue
         match = FLAVOR.search(master)
         if match:
             counts[match.group(1)] += 1
