@@ -12,6 +12,7 @@ help:
 	@echo "                 its floorplan and rule checks, equivalence, early sign-off and own checks"
 	@echo "make place       synthesis, floorplan, scan and placement into $(FLOW_BUILD)"
 	@echo "make signoff     every stage to GDS, then the whole sign-off run and own checks"
+	@echo "make handoff     the views for chip integration from the final layout into $(FLOW_BUILD)/handoff"
 
 # FUNCTION
 bench:

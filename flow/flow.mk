@@ -46,7 +46,7 @@ define stage_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts route eco finish flow-clean FORCE
+.PHONY: synth floorplan place cts route eco finish handoff flow-clean FORCE
 FORCE:
 
 # SYNTHESIS
@@ -160,6 +160,46 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
 	@mv $(FLOW_BUILD)/final.tmp.gds $(FLOW_BUILD)/final.gds
 
 finish: $(FLOW_BUILD)/final.odb
+
+# HAND-OFF VIEWS
+# The timing models are written one corner a session, because with both corners loaded the fast model took the
+# slow corner's minimum periods. Their constraints leave out set_driving_cell, which the model would count into
+# every arc.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS ?= ss ff
+handoff_libs_ss = $(SLOW_LIBS)
+handoff_libs_ff = $(FAST_LIBS)
+HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl handoff.tcl)
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .sdc)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(dir $@)
+	@cp $(FLOW_BUILD)/final.gds $@
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_BUILD)/final.odb $(FUNC_SDC) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	@echo abstract, netlist and constraints of $(TOP)
+	@HANDOFF_VIEW=layout DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).sdc \
+	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_layout.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_layout.log; rm -f $(HANDOFF_LAYOUT_VIEWS); exit 1; }
+
+$(FLOW_BUILD)/handoff_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	@sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff_model.sdc \
+  $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	@echo timing model of $(TOP) at $*
+	@HANDOFF_VIEW=timing DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LIBS="$(handoff_libs_$*)" \
+	HANDOFF_SDC=$(FLOW_BUILD)/handoff_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib $(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
