@@ -22,6 +22,7 @@ module sre_counters
   logic [23:0] high  [COUNTERS];
   logic        carry [COUNTERS];      // low has wrapped, high not yet stepped
   logic [23:0] step  [COUNTERS];
+  logic [24:0] low_sum [COUNTERS];
   logic        event_packet_in;
   logic [13:0] event_bytes_in;
   logic        event_packet_out;
@@ -66,6 +67,12 @@ module sre_counters
     step[6] = {23'd0, event_stall};
   end
 
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      low_sum[k] = {1'b0, low[k]} + {1'b0, step[k]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
       if (rst) begin
@@ -73,7 +80,8 @@ module sre_counters
         high[k] <= 24'd0;
         carry[k] <= 1'b0;
       end else begin
-        {carry[k], low[k]} <= {1'b0, low[k]} + {1'b0, step[k]};
+        low[k] <= low_sum[k][23:0];
+        carry[k] <= low_sum[k][24];
         high[k] <= high[k] + 24'(carry[k]);
       end
     end
