@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree.
+Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree. From s1 on, WNS and hold are sign-off's figures over both modes and all corners, and DRC counts router markers.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +36,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - not run
      - not recorded
      - `l1/record.rst`
+   * - s1
+     - 01b92c2
+     - routed, whole sign-off run (FAIL: gatesim, rtl, power, ir)
+     - +53.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,137
+     - `s1/record.rst`
