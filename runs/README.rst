@@ -46,3 +46,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 10,137
      - `s1/record.rst`
+   * - s2
+     - 0cf2869
+     - routed, whole sign-off run (SIGNOFF PASS)
+     - +53.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,137
+     - `s2/record.rst`
