@@ -3,7 +3,7 @@ include tools/tools.mk flow/flow.mk tools/verify.mk
 SIGNOFF ?= signoff
 CONFIG ?= signoff/tredegar_sre.toml
 
-.PHONY: all ci bench signoff-early check-vt layout-image help
+.PHONY: all ci bench signoff signoff-early check-vt layout-image help
 
 all: place
 
@@ -23,8 +23,15 @@ signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/placed.def --out $(BUILD)/signoff/ci_early
 
 # OWN CHECKS
+VT_DEF ?= $(FLOW_BUILD)/placed.def
 check-vt: place
-	python3 scripts/check_vt.py $(FLOW_BUILD)/placed.def
+	python3 scripts/check_vt.py $(VT_DEF)
+
+# FULL SIGN-OFF
+# The layout and the own checks first, then the sign-off run itself on the routed database.
+signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x
+	$(MAKE) check-rules RULES_STAGE=final
+	$(SIGNOFF) run $(CONFIG)
 
 # CI
 ci: bench place check-floorplan check-rules check-vt equiv scan-sim reset-x signoff-early
