@@ -1,9 +1,10 @@
-include tools/tools.mk flow/flow.mk tools/verify.mk
+include tools/tools.mk flow/flow.mk tools/verify.mk flow/reports.mk
 
 SIGNOFF ?= signoff
 CONFIG ?= signoff/tredegar_sre.toml
+SIGNOFF_FLAGS ?=
 
-.PHONY: all ci bench signoff signoff-early check-vt layout-image help
+.PHONY: all ci bench signoff signoff-early check-vt layout-image unit-picture help
 
 all: place
 
@@ -13,6 +14,9 @@ help:
 	@echo "make place       synthesis, floorplan, scan and placement into $(FLOW_BUILD)"
 	@echo "make signoff     every stage to GDS, then the whole sign-off run and own checks"
 	@echo "make handoff     the views for chip integration from the final layout into $(FLOW_BUILD)/handoff"
+	@echo "make ledger      every instance of the final layout in one class, as a table"
+	@echo "make macro-paths the worst setup (SS) and hold (FF) paths and how many touch an SRAM pin"
+	@echo "make unit-picture  the README's picture of the final layout, cells coloured by unit"
 
 # FUNCTION
 bench:
@@ -29,9 +33,12 @@ check-vt: place
 
 # FULL SIGN-OFF
 # The layout and the own checks first, then the sign-off run itself on the routed database.
+# SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The ledger and the macro path
+# report read the sign-off run's parasitics, so they come after it.
 signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x
 	$(MAKE) check-rules RULES_STAGE=final
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) ledger macro-paths unit-picture picture
 
 # CI
 ci: bench place check-floorplan check-rules check-vt equiv scan-sim reset-x signoff-early
@@ -42,3 +49,8 @@ LAYOUT_PNG ?= $(FLOW_BUILD)/reports/placed.png
 layout-image:
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit scripts/layout_image.tcl > $(LAYOUT_PNG).log 2>&1 || { tail -5 $(LAYOUT_PNG).log; exit 1; }
+
+# The README's picture: cells coloured by unit, macros outlined, pins on their edges.
+UNIT_PNG ?= $(FLOW_BUILD)/reports/units.png
+unit-picture: $(FLOW_BUILD)/final.odb
+	python3 scripts/unit_picture.py $(FLOW_BUILD)/final.def $(UNIT_PNG) $(CELL_LEFS) $(MACRO_LEFS)

@@ -1,0 +1,43 @@
+.PHONY: ledger macro-paths
+
+# INSTANCE LEDGER
+# Every instance of a routed database in one class, from its masters, connectivity and the synthesized netlist.
+LEDGER_DB ?= $(FLOW_BUILD)/final.odb
+LEDGER_NETLIST ?= $(FLOW_BUILD)/synth.v
+LEDGER_REPORT ?= $(FLOW_BUILD)/reports/ledger.rst
+ledger:
+	@mkdir -p $(dir $(LEDGER_REPORT)) $(FLOW_BUILD)/logs
+	@echo instance ledger of $(LEDGER_DB)
+	@LEDGER_DB=$(LEDGER_DB) LEDGER_NETLIST=$(LEDGER_NETLIST) LEDGER_REPORT=$(LEDGER_REPORT) \
+	$(PNR_RUN) scripts/instance_ledger.tcl > $(FLOW_BUILD)/logs/ledger.log 2>&1; status=$$?; \
+	sed -n '/^class\|^PASS\|^FAIL\|^  /,$$p' $(FLOW_BUILD)/logs/ledger.log; \
+	grep -q '^PASS' $(FLOW_BUILD)/logs/ledger.log || status=1; exit $$status
+
+# MACRO PATHS
+# Setup at SS and hold at FF, one corner a session, on the sign-off run's extracted parasitics.
+MACRO_PATHS_DB ?= $(FLOW_BUILD)/final.odb
+PARASITICS_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+SETUP_SPEF ?= $(PARASITICS_DIR)/SS.spef
+HOLD_SPEF ?= $(PARASITICS_DIR)/FF.spef
+MACRO_PATHS_REPORT ?= $(FLOW_BUILD)/reports/macro_paths.txt
+macro_paths_libs_setup = $(SLOW_LIBS)
+macro_paths_libs_hold = $(FAST_LIBS)
+macro_paths_spef_setup = $(SETUP_SPEF)
+macro_paths_spef_hold = $(HOLD_SPEF)
+SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/$(TOP)/timing/func
+macro_paths_signoff_setup = $(SIGNOFF_TIMING_DIR)/SS/setup.rpt
+macro_paths_signoff_hold = $(SIGNOFF_TIMING_DIR)/FF/hold.rpt
+
+$(FLOW_BUILD)/reports/macro_paths_%.txt: FORCE
+	@mkdir -p $(dir $@) $(FLOW_BUILD)/logs
+	@echo $* paths through macros of $(MACRO_PATHS_DB)
+	@MACRO_PATHS_DB=$(MACRO_PATHS_DB) MACRO_PATHS_CHECK=$* MACRO_PATHS_LIBS="$(macro_paths_libs_$*)" \
+	MACRO_PATHS_SPEF=$(macro_paths_spef_$*) MACRO_PATHS_SIGNOFF=$(macro_paths_signoff_$*) MACRO_PATHS_OUT=$@ \
+	$(PNR_RUN) scripts/macro_paths.tcl > $(FLOW_BUILD)/logs/macro_paths_$*.log 2>&1; \
+	grep '^PASS' $(FLOW_BUILD)/logs/macro_paths_$*.log && exit 0; \
+	grep '^FAIL\|^Error' $(FLOW_BUILD)/logs/macro_paths_$*.log || tail -5 $(FLOW_BUILD)/logs/macro_paths_$*.log; \
+	rm -f $@ $(MACRO_PATHS_REPORT); exit 1
+
+macro-paths: $(FLOW_BUILD)/reports/macro_paths_setup.txt $(FLOW_BUILD)/reports/macro_paths_hold.txt
+	@cat $^ > $(MACRO_PATHS_REPORT)
+	@cat $(MACRO_PATHS_REPORT)
