@@ -52,4 +52,107 @@ Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, an abstract LEF with the pin order and the reserved stripes, Liberty timing models at the slow and fast corners (each written in a session of its own, with the insertion delay in the clock arcs), the netlist, SPEF and the SDC, from the routed database.
+``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+     - Made by
+     - Checked by
+   * - ``tredegar_sre.gds``
+     - the layout, cells merged
+     - copy of the final stage's GDS
+     - sign-off (DRC, LVS)
+   * - ``tredegar_sre.lef``
+     - abstract: pins in table order, M1 to M7 obstructed except the pins, the reserved stripes and the supply straps
+     - the layout session of the hand-off script, which draws the obstructions itself
+     - hand-off check: open area, stripes, pin access, M8 and M9, pin shapes and pin order
+   * - ``tredegar_sre_abstract.rpt``
+     - obstructions of each layer and what its open area is
+     - hand-off check
+     -
+   * - ``tredegar_sre_{ss,tt,ff}.lib``
+     - timing model of one corner, with the ``core_clk`` insertion delay
+     - one timer session for each corner, on the SPEF of that session
+     - the same session: the model's clock tree paths against the timer's latency
+   * - ``tredegar_sre_{ss,tt,ff}_clock.rpt``
+     - the model's clock figures beside the timer's latency
+     - the same session
+     -
+   * - ``tredegar_sre_{ss,tt,ff}.spef``
+     - extracted parasitics (the kit has one set of rules, so the three are equal)
+     - the same session
+     - hand-off check: every routed net of the database, and no other
+   * - ``tredegar_sre.v``
+     - netlist without fillers, decaps and taps
+     - the layout session
+     - hand-off check: instances and nets against the database
+   * - ``tredegar_sre_func.sdc``, ``tredegar_sre_scan_shift.sdc``
+     - constraints of each mode, self-contained
+     - a session with SS and FF timing for each mode
+     - hand-off check: no ``source``, procedure or reference pin, every port budget a number against a clock
+
+A picture of the abstract's south-west corner goes to ``reports/abstract_corner.png`` of the build.
+
+Abstract
+^^^^^^^^
+
+The abstract closes every layer of the block from M1 to M7 over the whole die, so that the chip's router never uses a gap between the block's own wires. Three kinds of opening are left:
+
+- the reserved stripes on M6 and M7, over the full die, counted from the die origin,
+- each signal pin on its own layer (M4 west and east, M5 north) with the layer's minimum spacing around it, which reaches the die edge,
+- the M7 supply straps, which stand as ``VDD`` and ``VSS`` pin shapes.
+
+Nothing is written on M8, M9 or a cut layer. The abstract has no symmetry, because a flipped block would move its stripes off the chip's grid.
+
+The check reads the abstract as text and the pin order table of the interface note through the flow's own parser. It fails when any part of M1 to M7 outside these openings is left open, when an obstruction covers a stripe, a pin's spacing or a supply strap, when a shape lies on any layer other than M1 to M7, when a pin shape differs from the routed database, and when the pins along an edge or in the file differ from the table's order.
+
+Timing models
+^^^^^^^^^^^^^
+
+Each corner's model is written in a session that has loaded only that corner, because with several corners loaded the fast model took the slow corner's clock-to-output, which hides hold at the top. The model's constraints are the functional ones without ``set_driving_cell``, so that the chip's own drive counts.
+
+The model carries the ``core_clk`` insertion delay as a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on ``core_clk``, with rise and fall tables over the input transition. The first entry of each table (an ideal input transition) equals the timer's latency at the register clock pins of the same session without the 5% derate, so the chip's timer applies its own derate. The step fails when either arc is missing or its first entry lies more than 10% from the timer's figure. The setup and hold arcs of the input ports and the clock-to-output arcs include the same insertion.
+
+The insertion that ``make check-clock-tree`` reports is larger by the delay of the ``BUFx4_ASAP7_75t_L`` that the functional constraints put on ``core_clk`` and includes the SRAM clock pins.
+
+Constraints
+^^^^^^^^^^^
+
+Our constraints set each port budget against the clock arrival at a register near the mean of all the block's registers, through a reference pin that the sign-off procedures pick. The timer takes that pin's late arrival for ``-max`` and its early arrival for ``-min``. The hand-off file has the budget on the ideal clock instead, as a plain number:
+
+- ``-max``: the budget plus the mean late arrival of the clock at SS,
+- ``-min``: the budget plus the mean early arrival of the clock at FF.
+
+Both means are taken over the rising-edge registers of the clock, derates included, in each mode's session on the routed database with the extracted parasitics. The first lines of each file give them, one comment line a clock. The clocks stay propagated in the file, since a delay at a port counts from the clock's ideal edge either way. ``set_driving_cell`` is written without its library, so that the same file serves every corner.
+
+Rule script
+-----------
+
+The manufacturability rules are checked by ``scripts/check_rules.tcl`` on the routed DEF. The chip team runs it from a checkout of the block with its build in place::
+
+    make check-rules RULES_STAGE=final
+
+The build must sit at the same ``FLOW_BUILD`` path that wrote it (``build/flow`` by default), because the stage keys hold the paths of the files that they hash. From any other path make would rebuild the layout before the check.
+
+Inputs are the final DEF (``final.def`` of the build), the kit's technology LEF, the L and SL cell LEFs, the SRAM LEFs, and the SS Liberty files of the cells. The rules take their settings from the flow's settings file (``padding_sites``, ``stripe_rules`` and ``clock_layers``) and the cell classes from the flow's Liberty classifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Checks
+     - Reads from the kit
+   * - padding
+     - one free site on each side of every scan flop, clock gate, full adder and gate of four or more inputs; fillers and decaps may stand in a padding site
+     - cell classes from the Liberty (``clock_gating_integrated_cell``, an ``ff`` whose next state selects between two inputs, a sum and a carry function, the count of input pins), and the site width of the rows
+   * - stripes
+     - no supply wire or via, signal wire or pin shape on M6 or M7 inside a reserved stripe
+     - pitch and direction of M6 and M7 from the technology LEF
+   * - clock trunks
+     - every clock net that reaches no register or SRAM clock pin runs on M5 to M7, except vias and stubs of at most 1.5 um
+     - routing levels of M5 and M7 from the technology LEF, flops from the Liberty classes, SRAMs as block macros of the LEF
+
+The step prints one summary line for each rule (``padding:``, ``stripes:``, ``clock trunks:``), then ``PASS`` or ``FAIL`` with up to ten faults of each rule. The whole log is ``logs/check_rules.log`` of the build. The exit status is 0 on a pass and 1 on any fault. A missing file or a script error also ends with a non-zero status.

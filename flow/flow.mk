@@ -162,44 +162,68 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
 finish: $(FLOW_BUILD)/final.odb
 
 # HAND-OFF VIEWS
-# The timing models are written one corner a session, because with both corners loaded the fast model took the
-# slow corner's minimum periods. Their constraints leave out set_driving_cell, which the model would count into
-# every arc.
+# The timing models are written one corner a session, because with several corners loaded the fast model took
+# the slow corner's clock-to-output. Their constraints leave out set_driving_cell, which the model would count
+# into every arc. The constraints of each mode are written from a session with both corners and the SS
+# parasitics, so that the mean clock arrival of each corner can go into the port budgets.
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
-HANDOFF_CORNERS ?= ss ff
+HANDOFF_CORNERS ?= ss tt ff
+HANDOFF_MODES ?= func scan_shift
 handoff_libs_ss = $(SLOW_LIBS)
+handoff_libs_tt = $(call corner_libs,TT) $(MACRO_LIBS)
 handoff_libs_ff = $(FAST_LIBS)
-HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl handoff.tcl)
-HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .sdc)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+handoff_sdc_func = $(FUNC_SDC)
+handoff_sdc_scan_shift = $(SCAN_SDC)
+HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl pin_order.tcl handoff.tcl)
+HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP)_$(corner),.lib .spef))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_CORNER_VIEWS) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+export HANDOFF_DIR HANDOFF_CORNERS HANDOFF_MODES
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(dir $@)
 	@cp $(FLOW_BUILD)/final.gds $@
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(FLOW_BUILD)/final.odb $(FUNC_SDC) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(FLOW_BUILD)/final.odb $(INTERFACE_DOC) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
-	@echo abstract, netlist and constraints of $(TOP)
+	@echo abstract and netlist of $(TOP)
 	@HANDOFF_VIEW=layout DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef \
-	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).sdc \
-	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_layout.log 2>&1 \
-	|| { tail -20 $(FLOW_BUILD)/logs/handoff_layout.log; rm -f $(HANDOFF_LAYOUT_VIEWS); exit 1; }
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v $(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_layout.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_layout.log; rm -f $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v; exit 1; }
 
 $(FLOW_BUILD)/handoff_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(dir $@)
 	@sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/handoff_model.sdc \
-  $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_%_clock.rpt: $(FLOW_BUILD)/final.odb \
+  $(FLOW_BUILD)/handoff_model.sdc $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
 	@echo timing model of $(TOP) at $*
 	@HANDOFF_VIEW=timing DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LIBS="$(handoff_libs_$*)" \
 	HANDOFF_SDC=$(FLOW_BUILD)/handoff_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
-	HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib $(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
-	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef; exit 1; }
+	HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib HANDOFF_CLOCK_REPORT=$(HANDOFF_DIR)/$(TOP)_$*_clock.rpt \
+	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $(addprefix $(HANDOFF_DIR)/$(TOP)_$*,.lib .spef); exit 1; }
 
-handoff: $(HANDOFF_VIEWS)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(FUNC_SDC) $(SCAN_SDC) \
+  $(HANDOFF_SCRIPTS)
+	@echo constraints of $(TOP) in mode $*
+	@HANDOFF_VIEW=constraints DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_MODE_SDC=$(handoff_sdc_$*) \
+	HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(TOP)_ss.spef HANDOFF_SDC=$@ \
+	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*_sdc.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*_sdc.log; rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/reports/abstract_corner.png: $(HANDOFF_DIR)/$(TOP).lef scripts/abstract_picture.py
+	@mkdir -p $(dir $@)
+	@$(KLAYOUT) -zz -rd lef=$< -rd png=$@ -rd size=8 -rd pixels=800 -r scripts/abstract_picture.py \
+	  > $(FLOW_BUILD)/logs/abstract_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/abstract_picture.log; exit 1; }
+
+# The abstract, constraints, netlist and parasitics are checked every time the views are asked for.
+handoff: $(HANDOFF_VIEWS) $(FLOW_BUILD)/reports/abstract_corner.png
+	@echo hand-off check of $(TOP)
+	@DATABASE=$(FLOW_BUILD)/final.odb $(PNR_RUN) scripts/check_handoff.tcl > $(FLOW_BUILD)/logs/check_handoff.log 2>&1; \
+	status=$$?; sed -n '/^abstract\|^pin order\|^constraints\|^netlist\|^parasitics\|^PASS\|^FAIL\|^Error\|^  /p' \
+	  $(FLOW_BUILD)/logs/check_handoff.log; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -1,10 +1,80 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 
+# Rectangles {x0 y0 x1 y1} that cover the area and none of the holes, found column by column between the x edges
+# of the holes, with equal neighbouring columns joined.
+proc uncovered {area holes} {
+  lassign $area x0 y0 x1 y1
+  set edges [list $x0 $x1]
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$hx0 > $x0 && $hx0 < $x1} {
+      lappend edges $hx0
+    }
+    if {$hx1 > $x0 && $hx1 < $x1} {
+      lappend edges $hx1
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set open {}
+  set rects {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hx0 <= $left && $hx1 >= $right && $hy1 > $y0 && $hy0 < $y1} {
+        lappend spans [list [expr {max($hy0, $y0)}] [expr {min($hy1, $y1)}]]
+      }
+    }
+    set gaps {}
+    set bottom $y0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$low > $bottom} {
+        lappend gaps [list $bottom $low]
+      }
+      set bottom [expr {max($bottom, $high)}]
+    }
+    if {$bottom < $y1} {
+      lappend gaps [list $bottom $y1]
+    }
+    set still_open {}
+    foreach gap $gaps {
+      if {[dict exists $open $gap]} {
+        dict set still_open $gap [dict get $open $gap]
+      } else {
+        dict set still_open $gap $left
+      }
+    }
+    dict for {gap start} $open {
+      if {![dict exists $still_open $gap]} {
+        lappend rects [list $start {*}[lindex $gap 0] $left [lindex $gap 1]]
+      }
+    }
+    set open $still_open
+  }
+  dict for {gap start} $open {
+    lappend rects [list $start [lindex $gap 0] $x1 [lindex $gap 1]]
+  }
+  return $rects
+}
+
+proc lef_rect {rect} {
+  format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {ord::dbu_to_microns $value}]
+}
+
+proc box_rect {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 if {$env(HANDOFF_VIEW) eq "layout"} {
-  # CONSTRAINTS AND NETLIST
-  source [file join [file dirname [info script]] setup_corners.tcl]
-  write_sdc $env(HANDOFF_SDC)
+  read_db $env(DATABASE)
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [box_rect [$block getDieArea]]
+
+  # NETLIST
+  # Fillers, decaps and taps have no signal pin and stay out of the netlist.
   set physical {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -16,45 +86,172 @@ if {$env(HANDOFF_VIEW) eq "layout"} {
   }
   write_verilog -remove_cells $physical $env(HANDOFF_NETLIST)
 
-  # ABSTRACT
-  # The routing blockages over the reserved stripes only keep the block's router out. Written into the abstract
-  # they would close the stripes to the chip's wires, so they are removed first.
-  foreach obstruction [$block getObstructions] {
-    set layer [[$obstruction getBBox] getTechLayer]
-    if {$layer ne "NULL" && [dict exists $stripe_rules [$layer getName]]} {
-      odb::dbObstruction_destroy $obstruction
+  # OPEN AREAS
+  # Every layer of the block's own is closed except for the reserved stripes, the supply straps, and each signal
+  # pin with its layer's spacing around it.
+  source [file join [file dirname [info script]] pin_order.tcl]
+  set pin_order [read_pin_order $env(INTERFACE_DOC)]
+  set blocked_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
+      lappend blocked_layers $layer
+      dict set openings [$layer getName] {}
     }
   }
 
-  # Shapes grow by this factor to merge. From 6 on they closed the gap between wires on either side of a stripe.
-  set abstract_bloat 4
-  write_abstract_lef -bloat_factor $abstract_bloat $env(HANDOFF_LEF)
-
-  # STRIPES IN THE ABSTRACT
-  read_lef -library $env(HANDOFF_LEF)
-  set blocked 0
-  foreach box [[[ord::get_db] findMaster $env(TOP)] getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || ![dict exists $stripe_rules [$layer getName]]} {
-      continue
-    }
-    set pitch [$layer getPitch]
-    set stripe_width [expr {[dict get $stripe_rules [$layer getName] tracks] * $pitch}]
-    set stripe_period [expr {[dict get $stripe_rules [$layer getName] every] * $pitch}]
+  foreach {name rule} $stripe_rules {
+    set layer [$tech findLayer $name]
+    set stripe_width [expr {[dict get $rule tracks] * [$layer getPitch]}]
+    set stripe_period [expr {[dict get $rule every] * [$layer getPitch]}]
+    lassign $die x0 y0 x1 y1
     if {[$layer getDirection] eq "VERTICAL"} {
-      set low [$box xMin]
-      set high [$box xMax]
+      for {set low 0} {$low < $x1} {incr low $stripe_period} {
+        dict lappend openings $name [list $low $y0 [expr {min($low + $stripe_width, $x1)}] $y1]
+      }
     } else {
-      set low [$box yMin]
-      set high [$box yMax]
-    }
-    if {$low % $stripe_period < $stripe_width || $low / $stripe_period != ($high - 1) / $stripe_period} {
-      incr blocked
+      for {set low 0} {$low < $y1} {incr low $stripe_period} {
+        dict lappend openings $name [list $x0 $low $x1 [expr {min($low + $stripe_width, $y1)}]]
+      }
     }
   }
-  if {$blocked} {
-    error "$blocked obstructions of the abstract lie in reserved stripes"
+
+  set supply_pins {}
+  set signal_pins {}
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    if {$supply} {
+      lappend supply_pins $bterm
+    } else {
+      lappend signal_pins [$bterm getName]
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$supply} {
+          dict lappend openings [$layer getName] [box_rect $box]
+          continue
+        }
+        set spacing [$layer getSpacing]
+        lassign [box_rect $box] bx0 by0 bx1 by1
+        lassign $die x0 y0 x1 y1
+        dict lappend openings [$layer getName] [list [expr {max($x0, $bx0 - $spacing)}] [expr {max($y0, $by0 - $spacing)}] \
+          [expr {min($x1, $bx1 + $spacing)}] [expr {min($y1, $by1 + $spacing)}]]
+      }
+    }
   }
+
+  set ordered [concat {*}[lmap edge {west east north} {dict get $pin_order $edge}]]
+  foreach name $signal_pins {
+    if {$name ni $ordered} {
+      error "port $name is missing from the pin order table"
+    }
+  }
+
+  # ABSTRACT
+  # Pins follow the pin order table, west, east and then north. The abstract has no symmetry, because the stripes
+  # count from the die origin and would move under a flip.
+  set lef [open $env(HANDOFF_LEF) w]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+  puts $lef "MACRO $env(TOP)"
+  puts $lef "  CLASS BLOCK ;"
+  puts $lef "  ORIGIN 0 0 ;"
+  puts $lef "  FOREIGN $env(TOP) 0 0 ;"
+  puts $lef [format "  SIZE %.3f BY %.3f ;" [ord::dbu_to_microns [lindex $die 2]] [ord::dbu_to_microns [lindex $die 3]]]
+  foreach bterm [concat [lmap name $ordered {$block findBTerm $name}] $supply_pins] {
+    set name [$bterm getName]
+    puts $lef "  PIN $name"
+    puts $lef "    DIRECTION [$bterm getIoType] ;"
+    puts $lef "    USE [$bterm getSigType] ;"
+    puts $lef "    PORT"
+    set previous ""
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $previous} {
+          set previous [$box getTechLayer]
+          puts $lef "      LAYER [$previous getName] ;"
+        }
+        puts $lef "        [lef_rect [box_rect $box]]"
+      }
+    }
+    puts $lef "    END"
+    puts $lef "  END $name"
+  }
+  puts $lef "  OBS"
+  set obstruction_count 0
+  foreach layer $blocked_layers {
+    puts $lef "    LAYER [$layer getName] ;"
+    foreach rect [uncovered $die [dict get $openings [$layer getName]]] {
+      puts $lef "      [lef_rect $rect]"
+      incr obstruction_count
+    }
+  }
+  puts $lef "  END"
+  puts $lef "END $env(TOP)\n\nEND LIBRARY"
+  close $lef
+  puts "abstract: [llength $ordered] signal pins, [llength $supply_pins] supply pins, $obstruction_count obstructions"
+} elseif {$env(HANDOFF_VIEW) eq "constraints"} {
+  # CONSTRAINTS OF ONE MODE
+  # The mode's port budgets count from the clock arrival at a register near the mean, through a reference pin,
+  # which the timer takes late for -max and early for -min. The written file puts each budget on the ideal clock
+  # instead, with the mean late arrival at SS added to -max and the mean early arrival at FF to -min, derates
+  # included. The latest and earliest arrival over the two corners are those of SS and FF.
+  set env(FUNC_SDC) $env(HANDOFF_MODE_SDC)
+  source [file join [file dirname [info script]] setup_corners.tcl]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $env(HANDOFF_PARASITICS)
+  }
+  set arrivals {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach side {max min} {
+      set values {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set value [get_property $pin arrival_${side}_rise]
+        if {$value ne "" && abs($value) < 1e6} {
+          lappend values $value
+        }
+      }
+      if {![llength $values]} {
+        error "$name reaches no register"
+      }
+      dict set arrivals $name $side [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  set written $env(HANDOFF_SDC).tool
+  write_sdc -digits 4 $written
+  set channel [open $written]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $written
+
+  set sdc [open $env(HANDOFF_SDC) w]
+  dict for {name sides} $arrivals {
+    puts $sdc [format "# %s mean arrival at the registers: late %.1f ps at SS for -max, early %.1f ps at FF for -min" $name \
+      [dict get $sides max] [dict get $sides min]]
+  }
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$} $line -> command budget rest] &&
+        [regexp { -reference_pin (\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $rest reference]} {
+      if {![regexp {\-clock \[get_clocks \{?([^\}\] ]+)\}?\]} $rest -> clock]} {
+        error "no clock in: $line"
+      }
+      set rest [string map [list $reference ""] $rest]
+      set sides [regexp -all -inline -- {-(?:max|min)\y} $rest]
+      if {[llength $sides] != 1} {
+        error "budget without exactly one of -max and -min: $line"
+      }
+      set side [string range [lindex $sides 0] 1 end]
+      set line [format "%s %.4f %s" $command [expr {$budget + [dict get $arrivals $clock $side]}] $rest]
+      incr replaced
+    }
+    # The driving cell names a library of the SS corner, so -library is left out for the cell to be found at
+    # every corner.
+    regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
+    puts $sdc $line
+  }
+  close $sdc
+  puts "constraints: $replaced port budgets moved to the ideal clock"
 } else {
   # LIBRARIES OF ONE CORNER
   set_thread_count $env(THREADS)
@@ -75,6 +272,49 @@ if {$env(HANDOFF_VIEW) eq "layout"} {
   read_spef $env(HANDOFF_SPEF)
 
   # TIMING MODEL
-  report_clock_latency
   write_timing_model -library_name [file rootname [file tail $env(HANDOFF_LIB)]] $env(HANDOFF_LIB)
+
+  # INSERTION DELAY IN THE MODEL
+  # The model gives the core_clk insertion as min and max clock tree path tables over the input transition. Their
+  # first entry, at an ideal transition, must lie within 10% of the latency that the timer reports for the same
+  # session, which carries the 5% derate that the model leaves out.
+  with_output_to_variable latency_text {report_clock_latency -clock core_clk}
+  if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $latency_text -> latency(min) latency(max)]} {
+    error "no core_clk latency in the timer's report:\n$latency_text"
+  }
+  set channel [open $env(HANDOFF_LIB)]
+  set model [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $model]
+  set end [string first "pin(" $model [expr {$start + 1}]]
+  set clock_pin [string range $model $start $end]
+  set report [open $env(HANDOFF_CLOCK_REPORT) w]
+  puts $report [format "core_clk latency at the register clock pins, from the timer: %.1f to %.1f ps (rise, derated)" \
+    $latency(min) $latency(max)]
+  set faults 0
+  foreach side {min max} {
+    set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\);\s*\}\s*}
+    append pattern {cell_fall\(\w+\) \{\s*values\("([^"]*)"\);}
+    if {$start < 0 || ![regexp [string map [list SIDE $side] $pattern] $clock_pin -> template rise fall]} {
+      puts $report "no ${side}_clock_tree_path arc on core_clk"
+      incr faults
+      continue
+    }
+    set index ""
+    regexp [string map [list NAME $template] {lu_table_template\(NAME\) \{[^\}]*index_1\("([^"]*)"\)}] $model -> index
+    puts $report "${side}_clock_tree_path of core_clk"
+    puts $report "  input transition ps  $index"
+    puts $report "  cell_rise ps         $rise"
+    puts $report "  cell_fall ps         $fall"
+    set first [lindex [split $rise ,] 0]
+    if {abs($first - $latency($side)) > 0.1 * $latency($side)} {
+      puts $report [format "  %.1f ps is more than 10%% from the %s latency of %.1f ps" $first $side $latency($side)]
+      incr faults
+    }
+  }
+  puts $report $latency_text
+  close $report
+  if {$faults} {
+    error "the timing model does not carry the core_clk insertion delay, see $env(HANDOFF_CLOCK_REPORT)"
+  }
 }
