@@ -343,30 +343,75 @@ M1 and M2 rails, M5 straps (which also reach the SRAMs' M4 rails), M6 straps, an
 Instance ledger
 ---------------
 
+The requirement estimated about 50,000 placed instances, and the first plan split that into 16,000 flops, 26,000 other synthesized cells, 2,500 hold buffers, 600 clock buffers and 5 to 10% repair. The routed block holds 59,733 logic instances at ``LIST_MAX = 6``, the allowed setting nearest the estimate (run l1). The table below is now the planned size. It is the composition of the routed block of run c1, counted from the final database by ``make ledger`` (``scripts/instance_ledger.tcl``), which puts every instance into exactly one class.
+
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Planned
-     - Trial netlist
-   * - flip-flops
-     - 16,000 (7,000 in the header queue)
-     - see runs
-   * - other synthesized cells
-     - 26,000
-     - see runs
-   * - hold buffers on SRAM inputs
-     - 2,500
+   * - Class
+     - Instances
+     - Share
+     - First plan
+   * - synthesized logic
+     - 23,729
+     - 39.7%
+     - 26,000 (other synthesized cells)
+   * - inverters on the QN outputs of scan flops
+     - 6,650
+     - 11.1%
+     - none
+   * - scan flops, other flops, clock gates
+     - 15,473
+     - 25.9%
+     - 16,000
+   * - setup repair buffers and gates
+     - 6,594
+     - 11.0%
+     - 5 to 10% (repair)
+   * - electrical repair buffers
+     - 313
+     - 0.5%
      -
-   * - clock buffers
+   * - clock tree buffers and inverters
+     - 637
+     - 1.1%
      - 600
-     -
-   * - repair buffers
-     - 5 to 10%
-     -
-   * - placed instances
+   * - hold buffers to SRAM inputs
+     - 968
+     - 1.6%
+     - 2,500
+   * - hold buffers to scan flop SI pins (shift hops)
+     - 957
+     - 1.6%
+     - none
+   * - hold buffers to flop data pins (flop to flop)
+     - 3,320
+     - 5.6%
+     - none
+   * - input and output port buffers
+     - 1,092
+     - 1.8%
+     - none
+   * - logic instances
+     - 59,733
+     - 100%
      - about 50,000
+   * - taps and end caps
+     - 2,397 and 6,902
      -
+     -
+   * - fillers and decaps
+     - 53,528 and 120,784
+     -
+     -
+   * - SRAM macros
+     - 14
+     -
+     - 14
+
+Synthesized logic includes 12 tie cells. Five hold buffers that reach both a data pin and an SI pin are counted with the data pins.
+
+The block is about 20% over the first estimate, for three reasons. ASAP7's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence proof can match registers by name, which leaves an inverter behind most flops. Hold repair needs twice the planned buffers, because the scan shift hops between clock tree leaves and flop-to-flop paths need them as well as the SRAM inputs. Setup repair adds 11%, at the top of the 5 to 10% planned.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
