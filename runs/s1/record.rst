@@ -59,7 +59,7 @@ Clock tree (own script, extracted wires): insertion 258 to 316 ps at SS, SRAM cl
 Sign-off
 --------
 
-SIGNOFF FAIL: 24 checks passed, and gatesim, rtl, power and ir failed. Setup slack was +53.1 ps and hold +7.3 ps over both modes and all corners. DRC, LVS, routing, clocks, electrical, equivalence, crossings, coverage and mutants passed.
+SIGNOFF FAIL: 24 checks passed, and gatesim, rtl, power and ir failed. Setup slack was +53.1 ps and hold +7.3 ps over both modes and all corners. The setup figure is an estimate, because its path ends at an SRAM pin and the SRAM model is typical-only. DRC, LVS, routing, clocks, electrical, equivalence, crossings, coverage and mutants passed.
 
 ::
 

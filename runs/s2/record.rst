@@ -10,9 +10,9 @@ Sign-off
 
 SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record were not applicable (``signoff_verdicts.txt``). The run took 3,324 s. The figures went to ``runs/signoff.csv``.
 
-- Setup slack +53.1 ps (func, SS), hold +7.3 ps (FF); scan shift +4,739 ps setup.
+- Setup slack +53.1 ps (func, SS), hold +7.3 ps (FF); scan shift +4,739 ps setup. The worst setup path ends at the action SRAM's address pin, so +53.1 ps is an estimate that rests on the typical-only SRAM model with its 10% derate. The worst path away from the SRAMs had +55.3 ps in the same report.
 - Clock latency 261 ps, skew 55 ps, port skew 38.5 ps, clock slew 30.6 ps (sign-off's figures).
-- Power 123.9 mW on the workload (94.8 mW of it in the macros), static IR drop 1.83% (12.8 mV) with the feed points at the M7 and M8 strap crossings.
+- Power 123.9 mW on the workload (94.8 mW of it in the macros), static IR drop 1.83% (12.8 mV) with the feed points at the M7 and M8 strap crossings. Both are estimates: the macro power is what the typical-only SRAM Liberty and the specification's per-macro figures give, and the drop follows from it.
 - DRC 0 violations beyond the stock markers, LVS by metal trace, routing 0 router violations, 1,086,831 um of signal wire.
 - Gate-level simulation 24 of 24 on the synthesized and routed netlists, RTL comparison 6 of 6.
 
@@ -30,7 +30,7 @@ SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and
      - 6 of 6
    * - power
      - error (workload stalled)
-     - 4 of 4, 123.9 mW
+     - 4 of 4, 123.9 mW (estimate)
    * - ir
      - error (workload stalled)
      - 2 of 2, 1.83%
