@@ -57,6 +57,107 @@ scheme = "qualified"
 from = ["u_access.read_data", "u_counters.snapshot"]
 reason = "held by the core from its acknowledge until the next request; the ring copies them on the synchronized acknowledge edge"
 
+# FAULTS
+# Each own check is seen to fail on one planted fault. The layout faults rebuild from the stage that their
+# patch touches, so needs lists the databases and keys upstream of it and those that the check reads.
+[[fault]]
+patch = "tests/cases/faults/padding_intrusion.patch"
+command = "make check-rules RULES_STAGE=final"
+says = "are 0.000 um apart"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/stripe_metal.patch"
+command = "make check-rules RULES_STAGE=final"
+says = "VSS has M7 metal"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/clock_trunk_layer.patch"
+command = "make check-rules RULES_STAGE=final"
+says = "clock: trunk"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/pin_edge.patch"
+command = "make check-floorplan"
+says = "out_sop is not on the east edge"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/clock_insertion.patch"
+command = "make check-clock-tree"
+says = "insertion delay"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/slvt_share.patch"
+command = "make check-vt"
+says = "check_vt: FAIL"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/scan_chain_break.patch"
+command = "make scan-sim"
+says = "chain 7 (985 flops): FAIL"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/reports/scan_chains.rpt", "build/verify/placed.v", "build/verify/placed_functional.v",
+  "build/verify/cells.v", "build/verify/scan_chains.svh",
+]
+
+[[fault]]
+patch = "tests/cases/faults/unreset_credits.patch"
+command = "make reset-x"
+says = "RESET X FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/handoff_abstract.patch"
+command = "make handoff"
+says = "of the reserved stripes on M7 is blocked"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/final.gds",
+]
+
 # POWER
 # The feed points below are generated by scripts/power_sources.tcl (make power-sources): the crossings of
 # the block's M7 straps with the chip's M8 straps, taken to run east to west at 10.8 um per net.
