@@ -249,7 +249,7 @@ check-clock-tree: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	@CLOCK_DEF=$(FLOW_BUILD)/$(CLOCK_STAGE).def CLOCK_SPEF=$(FLOW_BUILD)/check_clock_tree.spef \
 	$(PNR_RUN) scripts/check_clock_tree.tcl \
 	> $(FLOW_BUILD)/logs/check_clock_tree.log 2>&1; status=$$?; \
-	sed -n '/^core_clk\|^port registers\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_clock_tree.log; exit $$status
+	sed -n '/^core_clk\|^port registers\|^PASS\|^FAIL\|^  [A-Za-z]/p' $(FLOW_BUILD)/logs/check_clock_tree.log; exit $$status
 
 # POWER FEED POINTS
 # Prints the [power] sources of the sign-off configuration from the final DEF.
