@@ -56,3 +56,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 10,137
      - `s2/record.rst`
+   * - c1
+     - 0a91141
+     - routed, closure run from a fresh clone, ``make signoff`` (SIGNOFF PASS)
+     - +53.1 (estimate)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,137
+     - `c1/record.rst`
