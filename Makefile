@@ -37,6 +37,7 @@ check-vt: place
 # report read the sign-off run's parasitics, so they come after it.
 signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x
 	$(MAKE) check-rules RULES_STAGE=final
+	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) ledger macro-paths unit-picture picture
 
