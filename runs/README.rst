@@ -66,3 +66,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 10,137
      - `c1/record.rst`
+   * - r1
+     - d4a8d0b
+     - release 1.0 from a fresh clone, ``make signoff`` with ``--release`` (SIGNOFF PASS, nothing open)
+     - +53.1 (estimate)
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,137
+     - `r1/record.rst`
