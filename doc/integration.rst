@@ -155,6 +155,6 @@ Inputs are the final DEF (``final.def`` of the build), the kit's technology LEF,
      - every clock net that reaches no register or SRAM clock pin runs on M5 to M7, except vias and stubs of at most 1.5 um
      - routing levels of M5 and M7 from the technology LEF, flops from the Liberty classes, SRAMs as block macros of the LEF
 
-On the routed layout of run c1 it reports 32,409 padded cells with no intrusion, 1,885,338 shapes on M6 and M7 with none in a reserved stripe, and 145 clock trunk nets routed with no wire off M5 to M7.
+On the release layout (run r1, release 1.0) it reports 32,409 padded cells with no intrusion, 1,885,338 shapes on M6 and M7 with none in a reserved stripe, and 145 clock trunk nets routed with no wire off M5 to M7.
 
 The step prints one summary line for each rule (``padding:``, ``stripes:``, ``clock trunks:``), then ``PASS`` or ``FAIL`` with up to ten faults of each rule. The whole log is ``logs/check_rules.log`` of the build. The exit status is 0 on a pass and 1 on any fault. A missing file or a script error also ends with a non-zero status.
