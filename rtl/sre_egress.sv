@@ -5,6 +5,7 @@ module sre_egress
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_next,             // reset in the next cycle
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
@@ -32,6 +33,8 @@ module sre_egress
   // Upstream sees out_ready only through skid_valid_q.
   logic         skid_valid_q;
   logic [511:0] skid_data_q;
+  logic [255:0] skid_low_q;
+  logic [255:0] skid_high_q;
   logic         skid_sop_q;
   logic         skid_eop_q;
   logic [5:0]   skid_empty_q;
@@ -39,7 +42,14 @@ module sre_egress
 
   logic         out_load;
   logic         offered;
+  logic         out_take;
   logic [TOTAL_BITS-1:0] out_total_q;
+  logic [255:0] out_low_q;
+  logic [255:0] out_high_q;
+  logic         skid_low_clk;
+  logic         skid_high_clk;
+  logic         out_low_clk;
+  logic         out_high_clk;
 
   assign out_load = ~out_valid | out_ready;
   assign offered  = skid_valid_q | beat_valid;
@@ -52,15 +62,33 @@ module sre_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      skid_data_q  <= beat_data;
-      skid_sop_q   <= beat_sop;
-      skid_eop_q   <= beat_eop;
-      skid_empty_q <= beat_empty;
-      skid_total_q <= beat_total;
-    end
+  sre_clock_gate u_skid_low_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_low_clk)
+  );
+
+  sre_clock_gate u_skid_high_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_high_clk)
+  );
+
+  always_ff @(posedge skid_low_clk) begin
+    skid_low_q <= beat_data[255:0];
   end
+
+  always_ff @(posedge skid_high_clk) begin
+    skid_high_q  <= beat_data[511:256];
+    skid_sop_q   <= beat_sop;
+    skid_eop_q   <= beat_eop;
+    skid_empty_q <= beat_empty;
+    skid_total_q <= beat_total;
+  end
+
+  assign skid_data_q = {skid_high_q, skid_low_q};
 
   assign egress_ready = ~skid_valid_q;
 
@@ -76,15 +104,35 @@ module sre_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load & offered) begin
-      out_data    <= skid_valid_q ? skid_data_q : beat_data;
-      out_sop     <= skid_valid_q ? skid_sop_q : beat_sop;
-      out_eop     <= skid_valid_q ? skid_eop_q : beat_eop;
-      out_empty   <= skid_valid_q ? skid_empty_q : beat_empty;
-      out_total_q <= skid_valid_q ? skid_total_q : beat_total;
-    end
+  assign out_take = out_load & offered;
+
+  sre_clock_gate u_out_low_gate (
+    .clk       (clk),
+    .enable    (out_take),
+    .scan_en   (scan_en),
+    .gated_clk (out_low_clk)
+  );
+
+  sre_clock_gate u_out_high_gate (
+    .clk       (clk),
+    .enable    (out_take),
+    .scan_en   (scan_en),
+    .gated_clk (out_high_clk)
+  );
+
+  always_ff @(posedge out_low_clk) begin
+    out_low_q <= skid_valid_q ? skid_data_q[255:0] : beat_data[255:0];
   end
+
+  always_ff @(posedge out_high_clk) begin
+    out_high_q  <= skid_valid_q ? skid_data_q[511:256] : beat_data[511:256];
+    out_sop     <= skid_valid_q ? skid_sop_q : beat_sop;
+    out_eop     <= skid_valid_q ? skid_eop_q : beat_eop;
+    out_empty   <= skid_valid_q ? skid_empty_q : beat_empty;
+    out_total_q <= skid_valid_q ? skid_total_q : beat_total;
+  end
+
+  assign out_data = {out_high_q, out_low_q};
 
   // TRANSFER EVENTS
   always_ff @(posedge clk) begin

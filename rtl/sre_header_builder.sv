@@ -4,6 +4,7 @@ module sre_header_builder
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   input  logic          packet_valid,
   input  logic          packet_compressed,
@@ -56,6 +57,8 @@ module sre_header_builder
   logic [7:0]    class_q;
   logic [7:0]    hops_q;
   logic [7:0]    next_q;
+  logic          fields_clk;
+  logic          template_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,24 +68,39 @@ module sre_header_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_valid) begin
-      compressed_q     <= packet_compressed;
-      entries_q        <= packet_entries;
-      payload_length_q <= total - TOTAL_BITS'(40);
-      hash_q           <= packet_hash;
-      source_q         <= template_source;
-      locator_q        <= template_locator;
-      class_q          <= template_class;
-      hops_q           <= template_hops;
-      next_q           <= template_next;
-      header_long      <= (packet_entries > LIST_BITS'(4));
-      header_shift     <= shift;
-      header_more      <= more;
-      header_spill     <= spill;
-      header_empty     <= 6'd0 - total[5:0];
-      header_total     <= total;
-    end
+  sre_clock_gate u_fields_gate (
+    .clk       (clk),
+    .enable    (packet_valid),
+    .scan_en   (scan_en),
+    .gated_clk (fields_clk)
+  );
+
+  sre_clock_gate u_template_gate (
+    .clk       (clk),
+    .enable    (packet_valid),
+    .scan_en   (scan_en),
+    .gated_clk (template_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    compressed_q     <= packet_compressed;
+    entries_q        <= packet_entries;
+    payload_length_q <= total - TOTAL_BITS'(40);
+    hash_q           <= packet_hash;
+    header_long      <= (packet_entries > LIST_BITS'(4));
+    header_shift     <= shift;
+    header_more      <= more;
+    header_spill     <= spill;
+    header_empty     <= 6'd0 - total[5:0];
+    header_total     <= total;
+  end
+
+  always_ff @(posedge template_clk) begin
+    source_q  <= template_source;
+    locator_q <= template_locator;
+    class_q   <= template_class;
+    hops_q    <= template_hops;
+    next_q    <= template_next;
   end
 
   assign header_write = write_q;

@@ -4,6 +4,7 @@ module sre_insertion
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // HEADER QUEUE
   input  logic         head_valid,
@@ -70,6 +71,8 @@ module sre_insertion
   logic [63:0] head_keep;
   logic [3:0]  tail_lanes;
   logic        first_pop;
+  logic        packet_clk;
+  logic [3:0]  select_clk;
 
   // BEAT TRANSFER
   assign emit = egress_ready & (head_valid | ~at_first_q) & (payload_valid | ~take_q);
@@ -137,19 +140,53 @@ module sre_insertion
     if (emit) begin
       count_q <= next_count;
     end
-    if (emit & at_first_q) begin
-      shift_q <= head_shift;
-      spill_q <= head_spill;
-      empty_q <= head_empty;
-      total_q <= head_total;
-      keep_q  <= head_keep;
+  end
+
+  sre_clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (emit & at_first_q),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    shift_q <= head_shift;
+    spill_q <= head_spill;
+    empty_q <= head_empty;
+    total_q <= head_total;
+    keep_q  <= head_keep;
+  end
+
+  // RESIDUE
+  for (genvar lane = 1; lane < 4; lane++) begin : g_residue
+    logic         residue_clk;
+    logic [127:0] lane_q;
+
+    sre_clock_gate u_residue_gate (
+      .clk       (clk),
+      .enable    (payload_take),
+      .scan_en   (scan_en),
+      .gated_clk (residue_clk)
+    );
+
+    always_ff @(posedge residue_clk) begin
+      lane_q <= payload_data[128 * lane +: 128];
     end
-    if (payload_take) begin
-      residue_q <= payload_data[511:128];
-    end
+
+    assign residue_q[128 * (lane - 1) +: 128] = lane_q;
   end
 
   // BYTE LANES
+  // The select registers keep their synchronous reset, so their gates also open while rst is high.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    sre_clock_gate u_select_gate (
+      .clk       (clk),
+      .enable    (emit | rst),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk[lane])
+    );
+  end
+
   // Every output byte has its own one-hot select of five sources: the header beat
   // and the four shift positions. The selects are registers loaded one beat
   // ahead, so the 512 multiplexers never wait on the packet length. All selects
@@ -173,10 +210,10 @@ module sre_insertion
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk[LANE]) begin
       if (rst) begin
         select_q <= 5'b00001;
-      end else if (emit) begin
+      end else begin
         select_q <= select_next;
       end
     end

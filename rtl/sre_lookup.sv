@@ -4,6 +4,7 @@ module sre_lookup
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // SOP BEAT, CYCLE 0
   input  logic         sop_valid,            // a sop beat transfers at the west port
@@ -76,6 +77,7 @@ module sre_lookup
   logic        valid1_q;
   logic [13:0] length1_q;
   logic [19:0] hash1_q;
+  logic        sop_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,11 +89,16 @@ module sre_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sop_valid) begin
-      length1_q <= sop_length;
-      hash1_q   <= sop_hash;
-    end
+  sre_clock_gate u_sop_gate (
+    .clk       (clk),
+    .enable    (sop_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sop_clk)
+  );
+
+  always_ff @(posedge sop_clk) begin
+    length1_q <= sop_length;
+    hash1_q   <= sop_hash;
   end
 
   // ENTRY DECODE, CYCLE 1
@@ -145,25 +152,39 @@ module sre_lookup
   logic [13:0] length2_q;
   logic [19:0] hash2_q;
   logic [35:0] rows_q;
+  logic        entry_clk;
+  logic        rows_clk;
 
-  always_ff @(posedge clk) begin
-    if (valid1_q) begin
-      rotate2_q      <= pointer[1:0];
-      list_length2_q <= LIST_BITS'(list_length);
-      compressed2_q  <= compressed;
-      template2_q    <= template_select;
-      entries2_q     <= entries;
-      length2_q      <= length1_q;
-      hash2_q        <= hash1_q;
-    end
+  sre_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (valid1_q),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    rotate2_q      <= pointer[1:0];
+    list_length2_q <= LIST_BITS'(list_length);
+    compressed2_q  <= compressed;
+    template2_q    <= template_select;
+    entries2_q     <= entries;
+    length2_q      <= length1_q;
+    hash2_q        <= hash1_q;
   end
 
   // Read 2 uses the next row in every bank.
+  sre_clock_gate u_rows_gate (
+    .clk       (clk),
+    .enable    (valid1_q | valid2_q),
+    .scan_en   (scan_en),
+    .gated_clk (rows_clk)
+  );
+
   for (genvar b = 0; b < 4; b++) begin : g_row
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rows_clk) begin
       if (valid1_q) begin
         rows_q[9 * b +: 9] <= row_ahead[b] ? row_high : row_low;
-      end else if (valid2_q) begin
+      end else begin
         rows_q[9 * b +: 9] <= rows_q[9 * b +: 9] + 9'd1;
       end
     end
@@ -213,6 +234,8 @@ module sre_lookup
   // PACKET REGISTERS, CYCLES 4 AND 5
   logic valid4_q;
   logic valid5_q;
+  logic packet_clk;
+  logic template_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,20 +247,35 @@ module sre_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid3_q) begin
-      packet_rotate      <= rotate2_q;
-      packet_list_length <= list_length2_q;
-      packet_compressed  <= compressed2_q;
-      packet_entries     <= entries2_q;
-      packet_length      <= length2_q;
-      packet_hash        <= hash2_q;
-      template_source    <= template_entry[127:0];
-      template_locator   <= template_entry[191:128];
-      template_class     <= template_entry[199:192];
-      template_hops      <= template_entry[207:200];
-      template_next      <= template_entry[215:208];
-    end
+  sre_clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (valid3_q),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  sre_clock_gate u_template_gate (
+    .clk       (clk),
+    .enable    (valid3_q),
+    .scan_en   (scan_en),
+    .gated_clk (template_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    packet_rotate      <= rotate2_q;
+    packet_list_length <= list_length2_q;
+    packet_compressed  <= compressed2_q;
+    packet_entries     <= entries2_q;
+    packet_length      <= length2_q;
+    packet_hash        <= hash2_q;
+  end
+
+  always_ff @(posedge template_clk) begin
+    template_source  <= template_entry[127:0];
+    template_locator <= template_entry[191:128];
+    template_class   <= template_entry[199:192];
+    template_hops    <= template_entry[207:200];
+    template_next    <= template_entry[215:208];
   end
 
   assign packet_valid = valid5_q;

@@ -3,6 +3,7 @@ module sre_reversal
   import sre_pkg::*;
 (
   input  logic          clk,
+  input  logic          scan_en,
 
   input  logic          packet_valid,
   input  logic [1:0]    packet_rotate,
@@ -53,6 +54,7 @@ module sre_reversal
   logic [127:0] reversed_q [LIST_MAX];
   logic [127:0] first_q;
   logic         compressed_q;
+  logic         first_clk;
   logic [127:0] reversed_next [LIST_MAX];
   logic [127:0] first_segment_next;
 
@@ -69,12 +71,34 @@ module sre_reversal
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_valid) begin
-      reversed_q   <= reversed_next;
-      first_q      <= first_segment_next;
-      compressed_q <= packet_compressed;
+  for (genvar j = 0; j < LIST_MAX; j++) begin : g_reversed
+    logic         entry_clk;
+    logic [127:0] entry_q;
+
+    sre_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (packet_valid),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= reversed_next[j];
     end
+
+    assign reversed_q[j] = entry_q;
+  end
+
+  sre_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (packet_valid),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_q      <= first_segment_next;
+    compressed_q <= packet_compressed;
   end
 
   // PACK, CYCLE 6

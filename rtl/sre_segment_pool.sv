@@ -2,6 +2,7 @@
 module sre_segment_pool (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // READS
   input  logic          pool_read,
@@ -80,6 +81,8 @@ module sre_segment_pool (
     logic [127:0] selected;
     logic [127:0] entry1_q;
     logic [127:0] entry2_q;
+    logic         entry1_clk;
+    logic         entry2_clk;
 
     assign table_low  = perform & (table_bank == 2'(b)) & ~table_half;
     assign table_high = perform & (table_bank == 2'(b)) & table_half;
@@ -106,13 +109,26 @@ module sre_segment_pool (
     // Bank registers, loaded in the cycle after each read.
     assign selected = half_q[b] ? data_high[b] : data_low[b];
 
-    always_ff @(posedge clk) begin
-      if (first_q) begin
-        entry1_q <= selected;
-      end
-      if (second_q) begin
-        entry2_q <= selected;
-      end
+    sre_clock_gate u_entry1_gate (
+      .clk       (clk),
+      .enable    (first_q),
+      .scan_en   (scan_en),
+      .gated_clk (entry1_clk)
+    );
+
+    sre_clock_gate u_entry2_gate (
+      .clk       (clk),
+      .enable    (second_q),
+      .scan_en   (scan_en),
+      .gated_clk (entry2_clk)
+    );
+
+    always_ff @(posedge entry1_clk) begin
+      entry1_q <= selected;
+    end
+
+    always_ff @(posedge entry2_clk) begin
+      entry2_q <= selected;
     end
 
     assign bank_entries[128 * b +: 128]       = entry1_q;

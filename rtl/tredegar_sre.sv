@@ -223,6 +223,7 @@ module tredegar_sre
   sre_lookup u_lookup (
     .clk                (core_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .sop_valid          (lookup_issue),
     .sop_slot           (sop_slot),
     .sop_action         (in_action),
@@ -264,6 +265,7 @@ module tredegar_sre
   sre_segment_pool u_pool (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .pool_read        (pool_read),
     .pool_read_second (pool_read_second),
     .pool_rows        (pool_rows),
@@ -279,6 +281,7 @@ module tredegar_sre
   // REVERSAL
   sre_reversal u_reversal (
     .clk                (core_clk),
+    .scan_en            (scan_en),
     .packet_valid       (packet_valid),
     .packet_rotate      (packet_rotate),
     .packet_list_length (packet_list_length),
@@ -292,6 +295,7 @@ module tredegar_sre
   sre_header_builder u_header (
     .clk               (core_clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .packet_valid      (packet_valid),
     .packet_compressed (packet_compressed),
     .packet_entries    (packet_entries),
@@ -361,6 +365,7 @@ module tredegar_sre
   sre_insertion u_insertion (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_beat     (head_beat),
     .head_long     (head_long),
@@ -388,6 +393,7 @@ module tredegar_sre
     .clk              (core_clk),
     .rst              (core_rst),
     .rst_next         (core_rst_next),
+    .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_sop         (beat_sop),
