@@ -10,3 +10,10 @@ proc hook_clock_trunk_layers {nets layers} {
 proc hook_route_markers {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# REPAIR OPTIONS
+# Hold repair pads only the ends that miss the hold margin. By default it also pads ends that meet the margin
+# narrowly, which on release 1.0 put 2,617 buffers on 1,365 nets at global route for 142 ends that missed.
+proc hook_repair_options {} {
+  return {-hold_missed_only}
+}
