@@ -11,7 +11,7 @@ proc repair_round {args} {
   run_hook clock_trunk_layers [clock_trunk_nets] $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
   global_route -start_incremental
-  repair_timing {*}$args
+  repair_timing {*}$args {*}[run_hook repair_options]
   detailed_placement
   global_route -end_incremental
   lassign [split $::signal_layers -] bottom top

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# DIE SIZE
-# The core holds cells and macros at the planned utilization, counting each flop at the size of its scan twin.
+# UTILIZATION
+# Cells and macros over the core, counting each flop at the size of its scan twin.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,17 +17,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-
-# Height from (aspect * h - 2m)(h - 2m) = core area, rounded up to whole rows. With an outline of 2:1 the width
-# is then a whole number of sites too.
+# The outline is fixed at release 1.0's die, within the die-area goal, and pin order, stripes and straps are
+# placed against it. The utilization that synthesis gives is only reported.
 set m $core_margin
-set b [expr {2.0 * $m * ($aspect + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_needed}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set row_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_master] getHeight]]
-set die_height [expr {ceil($die_height / $row_height - 1e-9) * $row_height}]
-set die_width [expr {$aspect * $die_height}]
+lassign $die_size die_width die_height
+if {abs($die_width - $aspect * $die_height) > 1e-6} {
+  error "die $die_width x $die_height is not $aspect times as wide as tall"
+}
 set core [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]

@@ -2,11 +2,15 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] rules.tcl]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The timing-driven passes time and weight the nets but keep none of their trial buffers, which they place at
+# high overflow, while cells are still far apart. The repairs behind placement buffer what the placed cells need.
+global_placement -timing_driven -keep_resize_below_overflow $place_keep_repair -density $place_density \
+  -random_seed $place_seed
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -keep_resize_below_overflow $place_keep_repair -density $place_density \
+  -random_seed $place_seed
 
 # REPAIR
 estimate_parasitics -placement

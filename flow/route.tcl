@@ -20,7 +20,7 @@ report_worst_slack -min
 unset_dont_use $hold_buffers
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin {*}[run_hook repair_options]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -6,7 +6,7 @@ set clock_layers M5-M7                   ;# clock nets above the leaf level
 set clock_wire_layer M5
 
 # FLOORPLAN
-set utilization 0.46                     ;# cells and macros over the core
+set die_size {375.840 187.920}           ;# um, 46% utilization at release 1.0
 set aspect 2.0                           ;# die width over height
 set core_margin 2.16                     ;# die edge to core, 8 rows
 set tap_distance 25
@@ -61,16 +61,20 @@ set scan_band 10.0                       ;# height of the bands that order flops
 # PLACEMENT
 set place_density 0.55
 set place_seed 1
+set place_keep_repair 0                  ;# overflow below which timing-driven placement keeps its buffers
 set timing_paths_per_unit 5
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_lead 5                    ;# ps at SS, SRAM clock pins ahead of the registers' mean
+set sram_clock_lead_limit 10             ;# ps at SS, the most that a pin may lead by the estimate
+set sram_clock_candidates 12             ;# nearest feed nets tried for each SRAM
 set clock_max_skew 30                    ;# ps, the port register window
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set cts_setup_margin 10                  ;# ps
-set cts_hold_margin 5                    ;# ps
+set cts_setup_margin 0                   ;# ps, the placement estimate reads setup some 30 ps short
+set cts_hold_margin 2                    ;# ps
 
 # ROUTING
 set route_adjustment 0.25                ;# share of each layer's tracks kept back at global route
@@ -87,5 +91,5 @@ foreach flavour {L SL} {
 }
 
 # ECO
-set eco_setup_margin 5                   ;# ps on extracted wires
-set eco_hold_margin 3                    ;# ps
+set eco_setup_margin 60                  ;# ps on extracted wires, release 1.0's +53.1 ps at sign-off and some in hand
+set eco_hold_margin 8                    ;# ps, release 1.0's +7.3 ps at sign-off and some in hand

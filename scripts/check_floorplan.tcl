@@ -14,11 +14,9 @@ proc overlaps {a b} {
 }
 
 # SETTINGS
-if {$utilization != 0.46} {
-  fault "settings: utilization $utilization, target 0.46"
-}
-if {$aspect != 2.0} {
-  fault "settings: aspect $aspect, target 2:1"
+lassign $die_size die_width die_height
+if {$aspect != 2.0 || abs($die_width - 2.0 * $die_height) > 1e-6} {
+  fault "settings: aspect $aspect, die $die_width x $die_height, target 2:1"
 }
 if {$core_chains != 15 || $ring_chains != 1} {
   fault "settings: $core_chains core and $ring_chains ring chains, target 15 and 1"
