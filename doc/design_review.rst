@@ -113,3 +113,43 @@ Second review
      - medium
      - While the ring sees the core in reset, every table or snapshot command completes at once with dropped set and busy clear.
      - pulses and core_reset (commands issued in reset)
+
+Release 1.1 review
+------------------
+
+Release 1.1 gates the clocks of the enabled register groups, moves each SRAM's clock feed to a timed choice and fixes the outline. The changed plan went, with the requirements alone, to one reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A core reset arrives while ``out_valid`` is high and ``out_ready`` low. If ``out_valid`` sat behind the output register's gate, whose enable has no reset term, it would stay high into the reset cycles and a beat could transfer in reset.
+     - high
+     - The plan now states that valid and handshake flags, counters and the port registers ``in_ready``, ``out_valid`` and ``ring_out_valid`` stay on the ungated clock. In the RTL only the egress data and field registers are gated; ``out_valid`` keeps its ``rst_next`` clear on ``clk``.
+     - the RTL (``sre_egress``); every bench run that asserts no transfer in a reset cycle, core_reset and pulses; four-state reset simulation
+   * - G2
+     - The rule of at most about 256 bits behind a gate does not hold for the header queue entries (1,152 bits), the FIFO staging buffers and the ingress gather register (512 bits), so the gate count read from the rule is wrong.
+     - medium
+     - The plan limits the rule to the gates added for release 1.1 and names the release 1.0 gates that keep one gate each, with the tree builder's buffers behind them.
+     - clock tree check on the routed layout (insertion, skew, port registers)
+   * - G3
+     - A gate puts one more stage in front of its flops, which raises insertion and can move the gated east output registers away from the ungated west port registers by more than the 30 ps window.
+     - medium
+     - No change to the plan's budgets; the tree builder balances the gated branches, and the routed layout is measured against the 350 ps cap, the 80 ps skew and the port register window.
+     - clock tree check on the routed layout of each run
+   * - G4
+     - The SRAM lead was given as 20 ps in one place and 5 ps in another, and a choice among nets cannot set it exactly. A lead taken from a net that feeds clock gates can reach a whole gate stage and break the port register window of the SRAMs that the ports reach.
+     - medium
+     - One rule: the feed nearest to 5 ps ahead of the registers' mean at SS, never more than 10 ps ahead by the placement estimate, among the twelve nearest feeds. The plan names the six SRAMs that are port registers and gives the extracted lead and its FF share.
+     - clock tree check on the routed layout, which includes all 14 SRAM clock pins in skew and the six port SRAMs in the window
+   * - G5
+     - The budget of a gate enable that starts at a port was named as the 360 ps input delay, which is the external part only.
+     - low
+     - The plan derives the internal budget at SS (period less input delay, uncertainty, gate setup, the gate's lead and derate).
+     - sign-off's clock gating checks in both modes at SS, TT and FF

@@ -286,12 +286,60 @@ There are three request ports, ``action_``, ``template_`` and ``pool_``, 39, 256
 Resets and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One ``sre_reset_ctrl`` per domain gives ``rst`` and ``rst_next`` and exchanges the reset request and answer with the other domain. The table access clears its side of the handshake while ``ring_reset_seen`` is high, and the ring node its side while ``core_reset_seen`` is high. Each header queue entry has its own ``sre_clock_gate``, with the ``scan_en`` port on the test enable.
+One ``sre_reset_ctrl`` per domain gives ``rst`` and ``rst_next`` and exchanges the reset request and answer with the other domain. The table access clears its side of the handshake while ``ring_reset_seen`` is high, and the ring node its side while ``core_reset_seen`` is high.
+
+Every data or field register group of 32 bits or more that loads under one enable is clocked through an ``sre_clock_gate`` with that enable, and loads on every edge of its gated clock. Valid and handshake flags, counters and the port registers ``in_ready``, ``out_valid`` and ``ring_out_valid`` stay on the ungated clock, so every synchronous clear acts in the cycle it is meant for. A group with a synchronous reset is gated with the enable or the reset, and the reset stays in the register's own logic. Gates added for release 1.1 serve at most about 256 bits each, so wider groups are split by bank, entry or half word. The header queue entries (1,152 bits), the FIFO staging buffers and the ingress gather register (512 bits each) keep one gate each, as in release 1.0, with the tree builder's buffers behind the gate. Every gate takes ``scan_en`` on its test enable, so the chains shift through gated flops. The block has 49 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Enable
+     - Registers
+   * - header queue
+     - 5
+     - entry write
+     - one entry each
+   * - payload FIFO
+     - 4
+     - buffer write
+     - one staging buffer each
+   * - ingress, table access, ring node, counters
+     - 1, 2, 2, 1
+     - gather, copy and read, staging and snapshot, snapshot
+     - as named
+   * - pool
+     - 8
+     - ``first_q``, ``second_q``
+     - ``entry1_q``, ``entry2_q`` of each bank
+   * - reversal
+     - 7
+     - ``packet_valid``
+     - each reversed entry, the first segment
+   * - lookup
+     - 5
+     - stage valids, ``sop_valid``
+     - stage fields, rows, template fields
+   * - header builder
+     - 2
+     - ``packet_valid``
+     - packet and template fields
+   * - insertion
+     - 8
+     - first emit, ``payload_take``, emit or reset
+     - packet fields, residue lanes, byte selects
+   * - egress
+     - 4
+     - ``beat_valid``, output load
+     - skid register, output register, in halves
+
+Two enables start at a port: the lookup's ``sop_valid`` follows ``in_valid`` and the egress output load follows ``out_ready``. Such an enable must settle before the gate's own clock edge, which leads its flops by the gate and the buffers behind it. At SS it has the period less the input delay of 360 ps, the 30 ps uncertainty, the gate's setup, that lead and the 5% derate, about 390 ps for a lead of 100 ps, against some 100 ps of logic from the west pins to the lookup gate and less from the east pins to the egress gates. Sign-off times both as clock gating checks.
 
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as tall. At the starting utilization of 46% (cells and macros over the core) and the ledger below, the core is about 67,000 um2, about 370 x 185 um. The trial netlist's cell count sets the final outline at RTL freeze.
+The outline is a rectangle twice as wide as tall. At the starting utilization of 46% (cells and macros over the core) and the ledger below, the core is about 67,000 um2, about 370 x 185 um. Release 1.0's netlist set the outline at 375.84 x 187.92 um (70,628 um2, core 371.52 x 183.60 um), and it stays fixed, with pins, stripes and supply straps placed against it.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +381,7 @@ Manufacturability rules
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. ``ring_clk`` enters beside the ring pins and has its own small tree.
+``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own beside its clock pin, fed from one of the twelve nearest ungated nets that feed leaf buffers or clock gates. Once the tree is timed, the flow picks the feed whose arrival at the pin comes nearest to 5 ps ahead of the registers' mean at the slow corner, and no feed that leads by more than 10 ps, by the placement estimate. Extraction reads a long clock feed about 15 ps earlier than the estimate, so the pins lead by up to about 25 ps once routed (about half that at FF), which takes part of the SRAM's 50 ps input hold off the hold buffers. Six SRAMs are port registers, because the ports reach their pins through logic alone (the four FIFO SRAMs, the action SRAM and the template SRAM), so the lead must also keep them within the 30 ps port register window. The clock tree check measures all 14 pins against both budgets on the routed layout. ``ring_clk`` enters beside the ring pins and has its own small tree.
 
 Power grid
 ~~~~~~~~~~
