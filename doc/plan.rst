@@ -391,75 +391,90 @@ M1 and M2 rails, M5 straps (which also reach the SRAMs' M4 rails), M6 straps, an
 Instance ledger
 ---------------
 
-The requirement estimated about 50,000 placed instances, and the first plan split that into 16,000 flops, 26,000 other synthesized cells, 2,500 hold buffers, 600 clock buffers and 5 to 10% repair. The routed block holds 59,733 logic instances at ``LIST_MAX = 6``, the allowed setting nearest the estimate (run l1). The table below is now the planned size. It is the composition of the routed block of run c1, counted from the final database by ``make ledger`` (``scripts/instance_ledger.tcl``), which puts every instance into exactly one class.
+The requirement estimated about 50,000 placed instances, and the first plan split that into 16,000 flops, 26,000 other synthesized cells, 2,500 hold buffers, 600 clock buffers and 5 to 10% repair. Release 1.0 held 59,733 logic instances at ``LIST_MAX = 6``, the allowed setting nearest the estimate (run l1). Release 1.1 gates the clocks of the enabled register groups, keeps no buffers from the placer's trial repairs, pads hold only where it misses, and times the SRAM clock feeds (records a1 to a4). The table is the composition of the routed block of run c2, counted from the final database by ``make ledger`` (``scripts/instance_ledger.tcl``), which puts every instance into exactly one class, beside that of run c1 (release 1.0).
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Instances
+     - Instances (c2)
      - Share
+     - Release 1.0 (c1)
      - First plan
    * - synthesized logic
+     - 19,845
+     - 39.3%
      - 23,729
-     - 39.7%
      - 26,000 (other synthesized cells)
    * - inverters on the QN outputs of scan flops
+     - 6,461
+     - 12.8%
      - 6,650
-     - 11.1%
      - none
    * - scan flops, other flops, clock gates
+     - 15,507
+     - 30.7%
      - 15,473
-     - 25.9%
      - 16,000
    * - setup repair buffers and gates
+     - 1,604
+     - 3.2%
      - 6,594
-     - 11.0%
      - 5 to 10% (repair)
    * - electrical repair buffers
+     - 2,896
+     - 5.7%
      - 313
-     - 0.5%
      -
    * - clock tree buffers and inverters
+     - 854
+     - 1.7%
      - 637
-     - 1.1%
      - 600
    * - hold buffers to SRAM inputs
+     - 588
+     - 1.2%
      - 968
-     - 1.6%
      - 2,500
    * - hold buffers to scan flop SI pins (shift hops)
+     - 652
+     - 1.3%
      - 957
-     - 1.6%
      - none
    * - hold buffers to flop data pins (flop to flop)
+     - 1,031
+     - 2.0%
      - 3,320
-     - 5.6%
      - none
    * - input and output port buffers
+     - 995
+     - 2.0%
      - 1,092
-     - 1.8%
      - none
    * - logic instances
-     - 59,733
+     - 50,433
      - 100%
+     - 59,733
      - about 50,000
    * - taps and end caps
      - 2,397 and 6,902
      -
+     - 2,397 and 6,902
      -
    * - fillers and decaps
-     - 53,528 and 120,784
+     - 46,682 and 120,120
      -
+     - 53,528 and 120,784
      -
    * - SRAM macros
      - 14
      -
      - 14
+     - 14
 
-Synthesized logic includes 12 tie cells. Five hold buffers that reach both a data pin and an SI pin are counted with the data pins.
+Synthesized logic includes 13 tie cells. Ten hold buffers that reach both a data pin and an SI pin are counted with the data pins.
 
-The block is about 20% over the first estimate, for three reasons. ASAP7's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence proof can match registers by name, which leaves an inverter behind most flops. Hold repair needs twice the planned buffers, because the scan shift hops between clock tree leaves and flop-to-flop paths need them as well as the SRAM inputs. Setup repair adds 11%, at the top of the 5 to 10% planned.
+The block is 433 instances over release 1.1's target of at most 50,000 logic instances, after three attempts (records a2 to a4). Most of the rest is structural. ASAP7's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence proof can match registers by name, which leaves an inverter behind most flops. The scan enable needs 476 buffers to reach 15,491 SE pins within the slew limit, and the 512-bit data selects of the FIFO, insertion and egress need buffer trees as well. The west inputs' minimum delay of 0 ps at the mean clock arrival, and the 50 ps hold of the table SRAMs' write pins, which the port register window keeps from leading, set most of the hold buffers.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

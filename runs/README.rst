@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree. From s1 on, WNS and hold are sign-off's figures over both modes and all corners, and DRC counts router markers. The SRAM Liberty is typical-only, so every slack whose path starts or ends at an SRAM pin, the macros' power and the IR drop computed from it are estimates, and the records say which figures these are. The WNS of s1 and s2 is one of them: its path ends at the action SRAM's address pin.
+Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. The attempts of release 1.1 (a2 to a4) ran from copies of the working tree on top of the commit named, with the changes that their records list; a1 reads release 1.0's layout and runs nothing. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree. From s1 on, WNS and hold are sign-off's figures over both modes and all corners, and DRC counts router markers. The SRAM Liberty is typical-only, so every slack whose path starts or ends at an SRAM pin, the macros' power and the IR drop computed from it are estimates, and the records say which figures these are. The WNS of s1 and s2 is one of them: its path ends at the action SRAM's address pin.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,53 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 10,137
      - `r1/record.rst`
+   * - a1
+     - e7a51f0
+     - none: reads r1's layout, netlist and reports for the causes of each instance class
+     - +53.1 (r1)
+     - 0
+     - +7.3 (r1)
+     - 0
+     - 0
+     - 10,137 (r1)
+     - `a1/record.rst`
+   * - a2
+     - 3a22bcf and the fixed outline
+     - routed, flow's own report (clock gates in the RTL)
+     - +36.6 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0
+     - 9,607
+     - `a2/record.rst`
+   * - a3
+     - 3a22bcf and working tree
+     - routed, flow's own reports (v2 to v4: repair settings, SRAM feeds up the tree); clock tree check fails
+     - +68.0 to +78.8 (flow)
+     - 0
+     - +8.1 to +10.1 (flow)
+     - 0
+     - 0
+     - 9,366 to 9,622
+     - `a3/record.rst`
+   * - a4
+     - 3a22bcf and working tree; candidate 2 is a463b54
+     - routed, flow's own reports (v7 to v12, candidates 1 and 2: SRAM feeds by timing, margins)
+     - +47.4 to +81.9 (flow); +60.7 for candidate 2
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - 9,346 to 9,385
+     - `a4/record.rst`
+   * - c2
+     - 623b039
+     - routed, closure run of release 1.1 from a fresh clone, ``make signoff`` with ``--record`` (SIGNOFF PASS); hold below release 1.0's
+     - +70.4
+     - 0
+     - +1.1 (estimate)
+     - 0
+     - 0
+     - 9,382
+     - `c2/record.rst`
