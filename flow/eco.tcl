@@ -22,28 +22,12 @@ proc repair_round {args} {
   read_extracted_parasitics [string map {.odb.tmp .spef} $::env(STAGE_DB)]
 }
 
-# SRAM HOLD ALLOWANCE
-# The router's extraction leaves via resistance out, and sign-off's counts it. The SRAM clock feeds climb to M5
-# to M7 and run up to some 190 um, so hold into SRAM inputs read about 8 ps better here than in sign-off (run
-# c2), against up to 5 ps elsewhere, which the hold margin covers. The SRAM clock pins take the rest as more
-# hold uncertainty in this stage, on top of the constraints' own.
-proc add_sram_hold_allowance {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend pins [get_pins "[$inst getName]/clk"]
-    }
-  }
-  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::eco_sram_hold_allowance}] $pins
-}
-
 proc slacks {} {
   list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]
 }
 
 # FUNCTIONAL MODE
 read_extracted_parasitics [string map {.odb.tmp .spef} $env(STAGE_DB)]
-add_sram_hold_allowance
 set functional_before [slacks]
 set rounds {}
 if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
@@ -56,7 +40,6 @@ set functional_after [slacks]
 # In the functional mode scan_en is held low, so its paths into the scan enables are timed in the shift mode
 # alone. Its constraints are read over the functional ones, with the case on scan_en lifted, for a hold round.
 read_sdc $env(SCAN_SDC)
-add_sram_hold_allowance
 unset_case_analysis [get_ports scan_en]
 set shift_before [worst_slack -min]
 if {$shift_before < $eco_hold_margin} {

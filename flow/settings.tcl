@@ -92,6 +92,4 @@ foreach flavour {L SL} {
 
 # ECO
 set eco_setup_margin 60                  ;# ps on extracted wires, release 1.0's +53.1 ps at sign-off and some in hand
-set eco_hold_margin 14                   ;# ps, release 1.0's +7.3 ps at sign-off and up to 5 ps of extraction
-set hold_uncertainty 10                  ;# ps, as in the constraints
-set eco_sram_hold_allowance 8            ;# ps more at SRAM clock pins, for their feeds' vias
+set eco_hold_margin 8                    ;# ps, release 1.0's +7.3 ps at sign-off and some in hand

@@ -79,4 +79,26 @@ The worst setup path at SS runs from ``in_length[1]`` to ``u_ingress.length_unit
 
 Hold missed release 1.0's figure. Sign-off's worst hold path at FF goes from ``u_access.staging_copy[12]`` to the write data of ``u_pool.g_bank[0].u_lo`` at +1.1 ps (``worst_paths.txt``), where the flow's own timing read +8.1 ps. Our timer, on the final database with one corner loaded, gave +9.1 ps on the flow's parasitics and +1.2 ps on sign-off's FF parasitics (``macro_paths.txt``). The capture clock was the difference: the SRAM's clock feed climbs to M5 to M7 through stacked vias over some 120 um. Sign-off sets the kit's via resistances on the cut layers before extraction, while the flow's extraction took them from the technology LEF, which gives none. Among paths that touch no SRAM the gap was smaller, with a scan hop at +5.9 ps in sign-off.
 
-Setting the kit's via resistances on the cut layers before the router's own extraction changed nothing: its SPEF came out byte for byte the same, so that extraction does not read them. The ECO therefore keeps hold in hand for the difference instead (``flow/eco.tcl``). A trial with a hold margin of 11 ps and 8 ps more hold uncertainty on the SRAM clock pins (51,281 logic instances) read +11.1 ps in the flow and +6.4 ps in sign-off's slack check (``signoff run --only parasitics,slack,routing``), with the worst path now a FIFO hop of 4.7 ps difference. The release flow raises the ECO hold margin to 14 ps and keeps the SRAM allowance of 8 ps.
+Setting the kit's via resistances on the cut layers before the router's own extraction changed nothing: its SPEF came out byte for byte the same. Taking resistance from the technology instead of the rules file moved hold by less than 1 ps. So we tried to keep hold in hand in the ECO instead, with more hold uncertainty on the SRAM clock pins and a larger hold margin, from commit 4994fe4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO hold margin, SRAM allowance
+     - Logic instances
+     - Hold at FF, flow
+     - Hold at FF, sign-off's parasitics
+   * - 8 ps, none (c2)
+     - 50,433
+     - +8.1 ps
+     - +1.1 ps
+   * - 11 ps, 8 ps
+     - 51,281
+     - +11.1 ps
+     - +6.4 ps (``signoff run --only parasitics,slack,routing``)
+   * - 14 ps, 8 ps
+     - 55,647
+     - +14.0 ps
+     - not run; the release run on it was stopped
+
+With the 8 ps allowance the worst paths moved away from the SRAMs to flop-to-flop paths and scan hops, whose capture clock reads 3 to 5 ps later on sign-off's parasitics than on the flow's (``u_fifo.landing_bank`` SI: capture clock 178.7 against 182.4 ps). The difference lies in the clock nets, which climb to M5 to M7, so it reaches every path in some measure, and a margin that covers it puts hold buffers on thousands of ends: at 14 ps, cell area rose 3.3% over c2 and signal wire past release 1.0's. Neither trial meets both the hold figure and the others, so release 1.1 keeps c2's flow. Hold at FF stays +1.1 ps (est.) against release 1.0's +7.3 ps, and is open. The remedy is an extraction in the flow that counts vias as sign-off does, which we have not built.
