@@ -107,7 +107,7 @@ place: $(FLOW_BUILD)/placed.odb
 
 # CLOCK TREE
 # From here on the stages time the slow and the fast corner together.
-CORNER_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl rules.tcl cell_classes.tcl clock_nets.tcl) $(PNR_HOOKS)
+CORNER_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl extract.tcl rules.tcl cell_classes.tcl clock_nets.tcl) $(PNR_HOOKS)
 CTS_KEY_FILES = $(FLOW_BUILD)/placed.odb $(FUNC_SDC) $(FAST_LIBS) $(CORNER_SCRIPTS) flow/cts.tcl
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb FORCE
 	$(call stage_key,$(CTS_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
