@@ -78,6 +78,73 @@ Candidate 1 missed release 1.0's setup figure: the 24-bit event counter's ripple
 
 Candidate 2 passed every own check on its build: the clock tree (insertion 252.5 to 316.5 ps, skew 64.0 ps at SS), floorplan and scan (utilization 45.12%), SLVT 2.1% placed, equivalence of the placed netlist with the RTL, scan shift through 16 chains and the four-state reset simulation.
 
+Ledger per class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r1 (release 1.0)
+     - a2
+     - v4 (end of a3)
+     - candidate 2 (c2)
+   * - synthesized logic and tie cells
+     - 23,729
+     - 19,957
+     - 19,841
+     - 19,845
+   * - inverters on flop QN outputs
+     - 6,650
+     - 6,233
+     - 6,449
+     - 6,461
+   * - flops and clock gates
+     - 15,473
+     - 15,507
+     - 15,507
+     - 15,507
+   * - setup repair buffers and gates
+     - 6,594
+     - 4,834
+     - 1,545
+     - 1,604
+   * - electrical repair buffers
+     - 313
+     - 413
+     - 2,927
+     - 2,896
+   * - clock tree
+     - 637
+     - 873
+     - 854
+     - 854
+   * - hold buffers to SRAM inputs
+     - 968
+     - 1,127
+     - 554
+     - 588
+   * - hold buffers to scan SI
+     - 957
+     - 1,217
+     - 732
+     - 652
+   * - hold buffers to flop data pins and mixed
+     - 3,320
+     - 3,691
+     - 1,080
+     - 1,031
+   * - port buffers
+     - 1,092
+     - 1,043
+     - 995
+     - 995
+   * - logic instances
+     - 59,733
+     - 54,895
+     - 50,484
+     - 50,433
+
 The instance target is missed after three attempts, by 433 instances in the layout that meets every other target. What limits it:
 
 - 15,458 scan flops and 6,461 inverters behind their QN outputs, which the kit's scan flop without a true output and the register policy of record a1 leave;

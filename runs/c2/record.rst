@@ -101,4 +101,27 @@ Setting the kit's via resistances on the cut layers before the router's own extr
      - +14.0 ps
      - not run; the release run on it was stopped
 
-With the 8 ps allowance the worst paths moved away from the SRAMs to flop-to-flop paths and scan hops, whose capture clock reads 3 to 5 ps later on sign-off's parasitics than on the flow's (``u_fifo.landing_bank`` SI: capture clock 178.7 against 182.4 ps). The difference lies in the clock nets, which climb to M5 to M7, so it reaches every path in some measure, and a margin that covers it puts hold buffers on thousands of ends: at 14 ps, cell area rose 3.3% over c2 and signal wire past release 1.0's. Neither trial meets both the hold figure and the others, so release 1.1 keeps c2's flow. Hold at FF stays +1.1 ps (est.) against release 1.0's +7.3 ps, and is open. The remedy is an extraction in the flow that counts vias as sign-off does, which we have not built.
+With the 8 ps allowance the worst paths moved away from the SRAMs to flop-to-flop paths and scan hops, whose capture clock reads 3 to 5 ps later on sign-off's parasitics than on the flow's (``u_fifo.landing_bank`` SI: capture clock 178.7 against 182.4 ps). The difference lies in the clock nets, which climb to M5 to M7, so it reaches every path in some measure, and a margin that covers it puts hold buffers on thousands of ends: at 14 ps, cell area rose 3.3% over c2 and signal wire past release 1.0's. Neither trial meets both the hold figure and the others. Commit bb7d231 went back to c2's flow, and its release run r2 reproduced c2's layout byte for byte.
+
+The remedy is an extraction in the flow that counts vias as sign-off does. The route, ECO and final stages now write a DEF and extract it in OpenROAD with the kit's via resistances (commit 9a4cf8d). A trial on c2's placed database (4 threads for the extraction, 8 for the rest) read hold at -10.7 ps after detailed routing instead of -6.0 ps, and the ECO closed it to +8.1 ps with 229 more instances (50,662). Sign-off's slack check on that layout (``signoff run --only parasitics,slack,routing``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c2
+     - trial with the new extraction
+   * - hold at FF, both modes
+     - +1.1 ps (est.)
+     - +7.7 ps (est., a table write into the template SRAM)
+   * - hold at TT, SS
+     - +12.9, +18.0 ps
+     - +13.0, +18.0 ps
+   * - setup at SS
+     - +70.4 ps
+     - +67.2 ps
+   * - logic instances, cell area
+     - 50,433, 9,382 um2
+     - 50,662, 9,396 um2
+
+The release run r3 follows on that flow.
