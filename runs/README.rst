@@ -128,11 +128,11 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - `c2/record.rst`
    * - r2
      - bb7d231
-     - release run from a fresh clone of c2's flow, ``make signoff`` with ``--release``; layout byte for byte c2's; superseded by the extraction of 9a4cf8d
+     - release run from a fresh clone of c2's flow, ``make signoff`` with ``--release`` (SIGNOFF PASS, nothing open, record 18 of 18); layout byte for byte c2's
      - +70.4
      - 0
      - +1.1 (estimate)
      - 0
      - 0
      - 9,382
-     - `c2/record.rst`
+     - `r2/record.rst`
