@@ -24,6 +24,8 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers: 360 ps for every ``core_clk`` input, 450 ps for every ``core_clk`` output, 1.6 ns for the ring ports, and 4.0 ns for every port in scan shift. The scheduler and the MAC must meet the other side of these budgets with the block's insertion delay added to their own trees.
 
+Hold inside the block at FF is +7.7 ps (an estimate, on a table write into the template SRAM) in release 1.1, against +7.3 ps in release 1.0. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
+
 Resets
 ------
 
@@ -155,6 +157,6 @@ Inputs are the final DEF (``final.def`` of the build), the kit's technology LEF,
      - every clock net that reaches no register or SRAM clock pin runs on M5 to M7, except vias and stubs of at most 1.5 um
      - routing levels of M5 and M7 from the technology LEF, flops from the Liberty classes, SRAMs as block macros of the LEF
 
-On the release layout (run r1, release 1.0) it reports 32,409 padded cells with no intrusion, 1,885,338 shapes on M6 and M7 with none in a reserved stripe, and 145 clock trunk nets routed with no wire off M5 to M7.
+On the release 1.1 layout (run r3) it reports 29,378 padded cells with no intrusion, 1,808,025 shapes on M6 and M7 with none in a reserved stripe, and 218 clock trunk nets routed with no wire off M5 to M7. Release 1.0 (run r1) had 32,409, 1,885,338 and 145.
 
 The step prints one summary line for each rule (``padding:``, ``stripes:``, ``clock trunks:``), then ``PASS`` or ``FAIL`` with up to ten faults of each rule. The whole log is ``logs/check_rules.log`` of the build. The exit status is 0 on a pass and 1 on any fault. A missing file or a script error also ends with a non-zero status.

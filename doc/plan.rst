@@ -391,29 +391,29 @@ M1 and M2 rails, M5 straps (which also reach the SRAMs' M4 rails), M6 straps, an
 Instance ledger
 ---------------
 
-The requirement estimated about 50,000 placed instances, and the first plan split that into 16,000 flops, 26,000 other synthesized cells, 2,500 hold buffers, 600 clock buffers and 5 to 10% repair. Release 1.0 held 59,733 logic instances at ``LIST_MAX = 6``, the allowed setting nearest the estimate (run l1). Release 1.1 gates the clocks of the enabled register groups, keeps no buffers from the placer's trial repairs, pads hold only where it misses, and times the SRAM clock feeds (records a1 to a4). The table is the composition of the routed block of run c2, counted from the final database by ``make ledger`` (``scripts/instance_ledger.tcl``), which puts every instance into exactly one class, beside that of run c1 (release 1.0).
+The requirement estimated about 50,000 placed instances, and the first plan split that into 16,000 flops, 26,000 other synthesized cells, 2,500 hold buffers, 600 clock buffers and 5 to 10% repair. Release 1.0 held 59,733 logic instances at ``LIST_MAX = 6``, the allowed setting nearest the estimate (run l1). Release 1.1 gates the clocks of the enabled register groups, keeps no buffers from the placer's trial repairs, pads hold only where it misses, and times the SRAM clock feeds (records a1 to a4). The table is the composition of the routed block of run r3 (release 1.1), counted from the final database by ``make ledger`` (``scripts/instance_ledger.tcl``), which puts every instance into exactly one class, beside that of run c1 (release 1.0).
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Instances (c2)
+     - Instances (r3)
      - Share
      - Release 1.0 (c1)
      - First plan
    * - synthesized logic
-     - 19,845
-     - 39.3%
+     - 19,842
+     - 39.2%
      - 23,729
      - 26,000 (other synthesized cells)
    * - inverters on the QN outputs of scan flops
-     - 6,461
+     - 6,464
      - 12.8%
      - 6,650
      - none
    * - scan flops, other flops, clock gates
      - 15,507
-     - 30.7%
+     - 30.6%
      - 15,473
      - 16,000
    * - setup repair buffers and gates
@@ -432,18 +432,18 @@ The requirement estimated about 50,000 placed instances, and the first plan spli
      - 637
      - 600
    * - hold buffers to SRAM inputs
-     - 588
-     - 1.2%
+     - 676
+     - 1.3%
      - 968
      - 2,500
    * - hold buffers to scan flop SI pins (shift hops)
-     - 652
-     - 1.3%
+     - 696
+     - 1.4%
      - 957
      - none
    * - hold buffers to flop data pins (flop to flop)
-     - 1,031
-     - 2.0%
+     - 1,128
+     - 2.2%
      - 3,320
      - none
    * - input and output port buffers
@@ -452,7 +452,7 @@ The requirement estimated about 50,000 placed instances, and the first plan spli
      - 1,092
      - none
    * - logic instances
-     - 50,433
+     - 50,662
      - 100%
      - 59,733
      - about 50,000
@@ -462,7 +462,7 @@ The requirement estimated about 50,000 placed instances, and the first plan spli
      - 2,397 and 6,902
      -
    * - fillers and decaps
-     - 46,682 and 120,120
+     - 46,798 and 120,110
      -
      - 53,528 and 120,784
      -
@@ -474,7 +474,7 @@ The requirement estimated about 50,000 placed instances, and the first plan spli
 
 Synthesized logic includes 13 tie cells. Ten hold buffers that reach both a data pin and an SI pin are counted with the data pins.
 
-The block is 433 instances over release 1.1's target of at most 50,000 logic instances, after three attempts (records a2 to a4). Most of the rest is structural. ASAP7's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence proof can match registers by name, which leaves an inverter behind most flops. The scan enable needs 476 buffers to reach 15,491 SE pins within the slew limit, and the 512-bit data selects of the FIFO, insertion and egress need buffer trees as well. The west inputs' minimum delay of 0 ps at the mean clock arrival, and the 50 ps hold of the table SRAMs' write pins, which the port register window keeps from leading, set most of the hold buffers.
+The block is 662 instances over release 1.1's target of at most 50,000 logic instances, after three attempts (records a2 to a4). Most of the rest is structural. ASAP7's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence proof can match registers by name, which leaves an inverter behind most flops. The scan enable needs 476 buffers to reach 15,491 SE pins within the slew limit, and the 512-bit data selects of the FIFO, insertion and egress need buffer trees as well. The west inputs' minimum delay of 0 ps at the mean clock arrival, and the 50 ps hold of the table SRAMs' write pins, which the port register window keeps from leading, set most of the hold buffers.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

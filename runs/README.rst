@@ -136,3 +136,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,382
      - `r2/record.rst`
+   * - r3
+     - c20b49b
+     - release 1.1 from a fresh clone, ``make signoff`` with ``--release`` (SIGNOFF PASS, nothing open, record 18 of 18)
+     - +67.2 (estimate)
+     - 0
+     - +7.7 (estimate)
+     - 0
+     - 0
+     - 9,396
+     - `r3/record.rst`
