@@ -42,15 +42,11 @@ proc run_hook {name args} {
 
 # EXTRACTED PARASITICS
 # The timer reads the extraction through a SPEF file, once for each corner, since the kit has one set of rules.
-# OpenROAD extracts from a DEF of the layout, with the kit's via resistances (flow/extract.tcl), because the
-# router's own extraction leaves vias without resistance: on run c2 hold at FF read up to 8 ps better in the
-# flow than on sign-off's parasitics, in the clock nets that climb to M5 to M7.
-set ::extract_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname [info script]] parasitics.tcl]
 proc read_extracted_parasitics {spef} {
   set def [string map {.spef .extract.def} $spef]
   write_def $def
-  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_init -no_splash -threads 4 -exit \
-    [file join $::extract_dir extract.tcl] >& [string map {.spef .extract.log} $spef]
+  extract_spef $def $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

@@ -1,5 +1,6 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir parasitics.tcl]
 
 # LIBRARIES AND LAYOUT
 # Late arrivals are read at the slow corner and early ones at the fast corner, in one session.
@@ -19,6 +20,9 @@ set ::clock_tree_built 1
 read_sdc $env(FUNC_SDC)
 source $env(KIT)/setRC.tcl
 
+# PARASITICS
+# A routed layout is extracted as sign-off extracts it (flow/parasitics.tcl); one that is not yet routed gets
+# the placement estimate of the clock tree stage.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -27,8 +31,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $env(KIT)/rcx_patterns.rules
-  write_spef $env(CLOCK_SPEF)
+  extract_spef $env(CLOCK_DEF) $env(CLOCK_SPEF)
   foreach corner {slow fast} {
     read_spef -corner $corner $env(CLOCK_SPEF)
   }
@@ -101,7 +104,8 @@ set slow_skew [expr {$slow_max - $slow_min}]
 set fast_skew [expr {$fast_max - $fast_min}]
 puts [format "core_clk: %d sinks (%d SRAM clock pins), %s parasitics" [llength $sinks] [llength $macro_pins] \
   [expr {$routed ? "extracted" : "estimated"}]]
-puts [format "  insertion at SS: %.1f to %.1f ps (limit %.0f)" $slow_min $slow_max $max_insertion]
+puts [format "  insertion at SS: %.1f to %.1f ps (limit %.0f), late arrivals" $slow_min $slow_max $max_insertion]
+puts [format "  insertion at FF: %.1f to %.1f ps, early arrivals" $fast_min $fast_max]
 puts [format "  skew at SS: %.1f ps, at FF: %.1f ps (limit %.0f)" $slow_skew $fast_skew $max_skew]
 if {$slow_max > $max_insertion} {
   fault [format "insertion delay %.1f ps is over %.0f ps" $slow_max $max_insertion]
@@ -112,10 +116,12 @@ foreach {corner skew} [list SS $slow_skew FF $fast_skew] {
   }
 }
 
-set macro_values [lmap pin $macro_pins {arrival $pin max}]
-if {[llength $macro_values]} {
-  puts [format "  SRAM clock pins at SS: %.1f to %.1f ps" [tcl::mathfunc::min {*}$macro_values] \
-    [tcl::mathfunc::max {*}$macro_values]]
+foreach {corner side} {SS max FF min} {
+  set macro_values [lmap pin $macro_pins {arrival $pin $side}]
+  if {[llength $macro_values]} {
+    puts [format "  SRAM clock pins at %s: %.1f to %.1f ps" $corner [tcl::mathfunc::min {*}$macro_values] \
+      [tcl::mathfunc::max {*}$macro_values]]
+  }
 }
 
 # PORT REGISTERS
@@ -182,6 +188,14 @@ foreach {corner side} {SS max FF min} {
   set offset [expr {max($high - $mean, $mean - $low)}]
   puts [format "  at %s: mean %.1f ps, %.1f to %.1f ps, largest offset %.1f ps (limit %.0f)" $corner $mean $low $high \
     $offset $max_port_offset]
+  set furthest ""
+  foreach pin $port_pins {
+    set value [arrival $pin $side]
+    if {$value ne "" && abs(abs($value - $mean) - $offset) < 1e-6} {
+      set furthest [format "  furthest at %s: %s at %.1f ps" $corner [get_full_name $pin] $value]
+    }
+  }
+  puts $furthest
   if {$offset > $max_port_offset} {
     fault [format "a port register at %s lies %.1f ps from the mean of %.1f ps" $corner $offset $mean]
     foreach pin $port_pins {
