@@ -162,19 +162,23 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
 finish: $(FLOW_BUILD)/final.odb
 
 # HAND-OFF VIEWS
-# The timing models are written one corner a session, because with several corners loaded the fast model took
-# the slow corner's clock-to-output. Their constraints leave out set_driving_cell, which the model would count
-# into every arc. The constraints of each mode are written from a session with both corners and the SS
-# parasitics, so that the mean clock arrival of each corner can go into the port budgets.
+# The parasitics of every corner are the final stage's extraction (flow/parasitics.tcl), since the kit has one
+# set of rules. The timing models are written one corner a session, because with several corners loaded the
+# fast model took the slow corner's clock-to-output. Their constraints leave out set_driving_cell, which the
+# model would count into every arc. Each model is compared with flat timing of the block from its own session
+# (scripts/compare_model.py), and is removed if any arc differs by more than HANDOFF_MODEL_TOLERANCE ps. The
+# constraints of each mode are written from a session with both corners and the same parasitics, so that the
+# mean clock arrival of each corner can go into the port budgets.
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_MODES ?= func scan_shift
+HANDOFF_MODEL_TOLERANCE ?= 3.0
 handoff_libs_ss = $(SLOW_LIBS)
 handoff_libs_tt = $(call corner_libs,TT) $(MACRO_LIBS)
 handoff_libs_ff = $(FAST_LIBS)
 handoff_sdc_func = $(FUNC_SDC)
 handoff_sdc_scan_shift = $(SCAN_SDC)
-HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl pin_order.tcl handoff.tcl)
+HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl parasitics.tcl pin_order.tcl handoff.tcl)
 HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP)_$(corner),.lib .spef))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_CORNER_VIEWS) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
@@ -195,15 +199,24 @@ $(FLOW_BUILD)/handoff_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(dir $@)
 	@sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_%_clock.rpt: $(FLOW_BUILD)/final.odb \
-  $(FLOW_BUILD)/handoff_model.sdc $(HANDOFF_SCRIPTS)
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(dir $@)
+	@cp $(FLOW_BUILD)/final.spef $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(FLOW_BUILD)/handoff_model.sdc \
+  $(HANDOFF_SCRIPTS) scripts/compare_model.py
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo timing model of $(TOP) at $*
 	@HANDOFF_VIEW=timing DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LIBS="$(handoff_libs_$*)" \
 	HANDOFF_SDC=$(FLOW_BUILD)/handoff_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
-	HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib HANDOFF_CLOCK_REPORT=$(HANDOFF_DIR)/$(TOP)_$*_clock.rpt \
+	HANDOFF_LIB=$@.tmp HANDOFF_LIB_NAME=$(TOP)_$* HANDOFF_FLAT=$(FLOW_BUILD)/reports/handoff_$*_flat.tsv \
 	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
-	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $(addprefix $(HANDOFF_DIR)/$(TOP)_$*,.lib .spef); exit 1; }
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $@.tmp; exit 1; }
+	@python3 scripts/compare_model.py $@.tmp $(FLOW_BUILD)/reports/handoff_$*_flat.tsv \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --report $(FLOW_BUILD)/reports/handoff_$*_model.rpt \
+	  > $(FLOW_BUILD)/logs/handoff_$*_model.log 2>&1 || { sed -n '/^FAIL/,$$p' $(FLOW_BUILD)/logs/handoff_$*_model.log; \
+	  tail -3 $(FLOW_BUILD)/logs/handoff_$*_model.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(FUNC_SDC) $(SCAN_SDC) \
   $(HANDOFF_SCRIPTS)

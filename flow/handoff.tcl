@@ -264,57 +264,127 @@ if {$env(HANDOFF_VIEW) eq "layout"} {
   }
   read_db $env(DATABASE)
   read_sdc $env(HANDOFF_SDC)
-  source $env(KIT)/setRC.tcl
-
-  # PARASITICS
-  extract_parasitics -ext_model_file $env(KIT)/rcx_patterns.rules
-  write_spef $env(HANDOFF_SPEF)
   read_spef $env(HANDOFF_SPEF)
 
   # TIMING MODEL
-  write_timing_model -library_name [file rootname [file tail $env(HANDOFF_LIB)]] $env(HANDOFF_LIB)
+  write_timing_model -library_name $env(HANDOFF_LIB_NAME) $env(HANDOFF_LIB)
 
-  # INSERTION DELAY IN THE MODEL
-  # The model gives the core_clk insertion as min and max clock tree path tables over the input transition. Their
-  # first entry, at an ideal transition, must lie within 10% of the latency that the timer reports for the same
-  # session, which carries the 5% derate that the model leaves out.
-  with_output_to_variable latency_text {report_clock_latency -clock core_clk}
-  if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $latency_text -> latency(min) latency(max)]} {
-    error "no core_clk latency in the timer's report:\n$latency_text"
+  # FLAT TIMING
+  # Each arc of the model is timed again on the flat block in this session, for scripts/compare_model.py. Setup
+  # and hold arcs carry the constraints' derates, as the model's margins do. Clock tree paths and clock-to-output
+  # arcs are cell delays to the timer that reads the model, which derates them itself, so they are timed at a
+  # derate of 1. Each is taken at the transition that the constraints give the ports (none: they set no driving
+  # cell) and again at 20 ps, a point of the model's tables near what a BUFx4 gives at the ports.
+  proc ps {seconds} {
+    format %.3f [expr {$seconds * 1e12}]
   }
-  set channel [open $env(HANDOFF_LIB)]
-  set model [read $channel]
-  close $channel
-  set start [string first {pin("core_clk")} $model]
-  set end [string first "pin(" $model [expr {$start + 1}]]
-  set clock_pin [string range $model $start $end]
-  set report [open $env(HANDOFF_CLOCK_REPORT) w]
-  puts $report [format "core_clk latency at the register clock pins, from the timer: %.1f to %.1f ps (rise, derated)" \
-    $latency(min) $latency(max)]
-  set faults 0
-  foreach side {min max} {
-    set pattern {timing_type : SIDE_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\);\s*\}\s*}
-    append pattern {cell_fall\(\w+\) \{\s*values\("([^"]*)"\);}
-    if {$start < 0 || ![regexp [string map [list SIDE $side] $pattern] $clock_pin -> template rise fall]} {
-      puts $report "no ${side}_clock_tree_path arc on core_clk"
-      incr faults
-      continue
-    }
-    set index ""
-    regexp [string map [list NAME $template] {lu_table_template\(NAME\) \{[^\}]*index_1\("([^"]*)"\)}] $model -> index
-    puts $report "${side}_clock_tree_path of core_clk"
-    puts $report "  input transition ps  $index"
-    puts $report "  cell_rise ps         $rise"
-    puts $report "  cell_fall ps         $fall"
-    set first [lindex [split $rise ,] 0]
-    if {abs($first - $latency($side)) > 0.1 * $latency($side)} {
-      puts $report [format "  %.1f ps is more than 10%% from the %s latency of %.1f ps" $first $side $latency($side)]
-      incr faults
+
+  proc tree_values {out derate transition} {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      with_output_to_variable text {report_clock_latency -clock $name}
+      foreach edge {rise fall} {
+        if {![regexp "$edge -> $edge.*?\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+latency" $text -> low high]} {
+          error "no $edge latency of $name in the timer's report:\n$text"
+        }
+        puts $out [join [list tree $derate - $name $edge min $transition - - $low] \t]
+        puts $out [join [list tree $derate - $name $edge max $transition - - $high] \t]
+      }
     }
   }
-  puts $report $latency_text
-  close $report
-  if {$faults} {
-    error "the timing model does not carry the core_clk insertion delay, see $env(HANDOFF_CLOCK_REPORT)"
+
+  # An input's margin is its data arrival from the port, less the capture clock's arrival at the register, plus
+  # the register's setup time (for hold the other way round), the largest over its endpoints for each clock.
+  proc input_values {out derate transition} {
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {[llength [get_clocks -quiet $name]]} {
+        continue
+      }
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set port_arrival [get_property $port arrival_${side}_${edge}]
+          if {$port_arrival eq "" || abs($port_arrival) > 1e6} {
+            continue
+          }
+          set best {}
+          foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100000 \
+              -endpoint_path_count 1] {
+            if {![$end is_check] && ![$end is_path_delay]} {
+              continue
+            }
+            set clock [get_name [$end target_clk]]
+            set capture [expr {[$end target_clk_arrival] - [$end target_clk_time]}]
+            set data [expr {[$end data_arrival_time] - $port_arrival * 1e-12}]
+            set margin [expr {$side eq "max" ? $data - $capture + [$end margin] : $capture - $data + [$end margin]}]
+            if {![dict exists $best $clock] || $margin > [dict get $best $clock]} {
+              dict set best $clock $margin
+            }
+          }
+          dict for {clock margin} $best {
+            puts $out [join [list [expr {$side eq "max" ? "setup" : "hold"}] $derate $name $clock $edge $side \
+              $transition $transition - [ps $margin]] \t]
+          }
+        }
+      }
+    }
   }
+
+  # Clock to output: the latest and the earliest arrival at each output from each clock, with the port's load.
+  proc output_values {out derate transition} {
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      with_output_to_variable text {report_net -digits 4 $name}
+      if {![regexp {Pin capacitance: ([0-9.]+)} $text -> load]} {
+        error "no pin capacitance on the net of $name:\n$text"
+      }
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set best {}
+          foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 100 \
+              -endpoint_path_count 100] {
+            if {[$end is_unconstrained]} {
+              continue
+            }
+            set clock [get_name [$end startpoint_clock]]
+            set arrival [$end data_arrival_time]
+            if {![dict exists $best $clock] ||
+                ($side eq "max" ? $arrival > [dict get $best $clock] : $arrival < [dict get $best $clock])} {
+              dict set best $clock $arrival
+            }
+          }
+          dict for {clock arrival} $best {
+            puts $out [join [list output $derate $name $clock $edge $side $transition - $load [ps $arrival]] \t]
+          }
+        }
+      }
+    }
+  }
+
+  set out [open $env(HANDOFF_FLAT) w]
+  foreach transition {0 20} {
+    set_input_transition $transition [all_inputs]
+    input_values $out derated $transition
+  }
+
+  set macro_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_cells [[$inst getMaster] getName]
+    }
+  }
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late 1.0 $kind
+  }
+  foreach cell [lsort -unique $macro_cells] {
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$cell]
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$cell]
+  }
+  foreach transition {0 20} {
+    set_input_transition $transition [all_inputs]
+    tree_values $out none $transition
+    output_values $out none $transition
+  }
+  close $out
 }
