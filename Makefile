@@ -16,6 +16,7 @@ help:
 	@echo "make handoff     the views for chip integration from the final layout into $(FLOW_BUILD)/handoff"
 	@echo "make ledger      every instance of the final layout in one class, as a table"
 	@echo "make macro-paths the worst setup (SS) and hold (FF) paths and how many touch an SRAM pin"
+	@echo "make parasitics-compare  the hand-off SPEF of each corner against the sign-off run's, net by net"
 	@echo "make unit-picture  the README's picture of the final layout, cells coloured by unit"
 
 # FUNCTION
@@ -33,13 +34,13 @@ check-vt: place
 
 # FULL SIGN-OFF
 # The layout and the own checks first, then the sign-off run itself on the routed database.
-# SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The ledger and the macro path
-# report read the sign-off run's parasitics, so they come after it.
+# SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The ledger, the macro path
+# report and the comparison of the hand-off parasitics read the sign-off run's parasitics, so they come after it.
 signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x
 	$(MAKE) check-rules RULES_STAGE=final
 	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) ledger macro-paths unit-picture picture
+	$(MAKE) ledger macro-paths parasitics-compare unit-picture picture
 
 # CI
 ci: bench place check-floorplan check-rules check-vt equiv scan-sim reset-x signoff-early

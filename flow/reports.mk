@@ -1,4 +1,4 @@
-.PHONY: ledger macro-paths
+.PHONY: ledger macro-paths parasitics-compare
 
 # INSTANCE LEDGER
 # Every instance of a routed database in one class, from its masters, connectivity and the synthesized netlist.
@@ -41,3 +41,19 @@ $(FLOW_BUILD)/reports/macro_paths_%.txt: FORCE
 macro-paths: $(FLOW_BUILD)/reports/macro_paths_setup.txt $(FLOW_BUILD)/reports/macro_paths_hold.txt
 	@cat $^ > $(MACRO_PATHS_REPORT)
 	@cat $(MACRO_PATHS_REPORT)
+
+# HAND-OFF PARASITICS AGAINST SIGN-OFF
+# Each corner's hand-off SPEF against the sign-off run's parasitics of the same layout, net by net.
+SIGNOFF_CORNER_ss = SS
+SIGNOFF_CORNER_tt = TT
+SIGNOFF_CORNER_ff = FF
+$(FLOW_BUILD)/reports/spef_compare_%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo hand-off parasitics at $* against sign-off
+	@python3 scripts/compare_spef.py $(HANDOFF_DIR)/$(TOP)_$*.spef $(PARASITICS_DIR)/$(SIGNOFF_CORNER_$*).spef \
+	  --first-name hand-off --second-name sign-off --report $@.tmp > $(FLOW_BUILD)/logs/spef_compare_$*.log 2>&1; \
+	status=$$?; sed -n '/^total\|^capacitance\|^resistance\|^PASS\|^FAIL/p' $(FLOW_BUILD)/logs/spef_compare_$*.log; \
+	if [ $$status -eq 0 ]; then mv $@.tmp $@; else tail -3 $(FLOW_BUILD)/logs/spef_compare_$*.log; rm -f $@.tmp; fi; \
+	exit $$status
+
+parasitics-compare: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/reports/spef_compare_$(corner).txt)
