@@ -155,7 +155,7 @@ needs = [
   "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
   "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
   "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
-  "build/flow/final.gds",
+  "build/flow/final.gds", "build/flow/final.spef",
 ]
 
 [[fault]]
