@@ -211,11 +211,11 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spe
 	HANDOFF_SDC=$(FLOW_BUILD)/handoff_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
 	HANDOFF_LIB=$@.tmp HANDOFF_LIB_NAME=$(TOP)_$* HANDOFF_FLAT=$(FLOW_BUILD)/reports/handoff_$*_flat.tsv \
 	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
-	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $@.tmp; exit 1; }
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*.log; rm -f $@.tmp $@; exit 1; }
 	@python3 scripts/compare_model.py $@.tmp $(FLOW_BUILD)/reports/handoff_$*_flat.tsv \
 	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --report $(FLOW_BUILD)/reports/handoff_$*_model.rpt \
-	  > $(FLOW_BUILD)/logs/handoff_$*_model.log 2>&1 || { sed -n '/^FAIL/,$$p' $(FLOW_BUILD)/logs/handoff_$*_model.log; \
-	  tail -3 $(FLOW_BUILD)/logs/handoff_$*_model.log; rm -f $@.tmp; exit 1; }
+	  > $(FLOW_BUILD)/logs/handoff_$*_model.log 2>&1 || { sed -n '/^FAIL/,$$p' $(FLOW_BUILD)/logs/handoff_$*_model.log \
+	  | grep . || tail -5 $(FLOW_BUILD)/logs/handoff_$*_model.log; rm -f $@.tmp $@; exit 1; }
 	@mv $@.tmp $@
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(FUNC_SDC) $(SCAN_SDC) \
