@@ -274,7 +274,7 @@ if {$env(HANDOFF_VIEW) eq "layout"} {
   # and hold arcs carry the constraints' derates, as the model's margins do. Clock tree paths and clock-to-output
   # arcs are cell delays to the timer that reads the model, which derates them itself, so they are timed at a
   # derate of 1. Each is taken at the transition that the constraints give the ports (none: they set no driving
-  # cell) and again at 20 ps, a point of the model's tables near what a BUFx4 gives at the ports.
+  # cell) and again at 20 ps, a point of the model's tables above the median that a BUFx4 gives at the ports.
   proc ps {seconds} {
     format %.3f [expr {$seconds * 1e12}]
   }
