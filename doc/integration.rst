@@ -76,27 +76,23 @@ Hand-off views
      - hand-off check
      -
    * - ``tredegar_sre_{ss,tt,ff}.lib``
-     - timing model of one corner, with the ``core_clk`` insertion delay
-     - one timer session for each corner, on the SPEF of that session
-     - the same session: the model's clock tree paths against the timer's latency
-   * - ``tredegar_sre_{ss,tt,ff}_clock.rpt``
-     - the model's clock figures beside the timer's latency
-     - the same session
-     -
+     - timing model of one corner, with the insertion delay of each clock
+     - one timer session for each corner, on the hand-off SPEF
+     - the same session: every arc against flat timing of the block, within 3 ps
    * - ``tredegar_sre_{ss,tt,ff}.spef``
      - extracted parasitics (the kit has one set of rules, so the three are equal)
-     - the same session
-     - hand-off check: every routed net of the database, and no other
+     - copy of the final stage's extraction, made as sign-off makes its own
+     - hand-off check: every routed net of the database, and no other; after sign-off, every net against sign-off's parasitics
    * - ``tredegar_sre.v``
      - netlist without fillers, decaps and taps
      - the layout session
      - hand-off check: instances and nets against the database
    * - ``tredegar_sre_func.sdc``, ``tredegar_sre_scan_shift.sdc``
      - constraints of each mode, self-contained
-     - a session with SS and FF timing for each mode
+     - a session with SS and FF timing for each mode, on the hand-off SPEF
      - hand-off check: no ``source``, procedure or reference pin, every port budget a number against a clock
 
-A picture of the abstract's south-west corner goes to ``reports/abstract_corner.png`` of the build.
+A picture of the abstract's south-west corner goes to ``reports/abstract_corner.png`` of the build, and the comparison of each timing model to ``reports/handoff_CORNER_model.rpt``.
 
 Abstract
 ^^^^^^^^
@@ -111,14 +107,59 @@ Nothing is written on M8, M9 or a cut layer. The abstract has no symmetry, becau
 
 The check reads the abstract as text and the pin order table of the interface note through the flow's own parser. It fails when any part of M1 to M7 outside these openings is left open, when an obstruction covers a stripe, a pin's spacing or a supply strap, when a shape lies on any layer other than M1 to M7, when a pin shape differs from the routed database, and when the pins along an edge or in the file differ from the table's order.
 
+Parasitics
+^^^^^^^^^^
+
+Every extraction of the flow runs OpenROAD's extractor on a DEF of the layout with the kit's rules and the kit's via resistances on the cut layers, as sign-off does. This covers the route, ECO and final stages, the clock tree check and the hand-off. The hand-off SPEF is the final stage's extraction, so the models, the constraints and the final stage's timing read the same parasitics. The router's own extractor gives vias no resistance, and release 1.1's hand-off SPEF came from it.
+
+After the sign-off run, ``make parasitics-compare`` sets each corner's hand-off SPEF against sign-off's parasitics of the same layout, net by net in total capacitance and total resistance, and fails when a net differs by more than 1% (differences under 0.01 fF or 0.1 ohm count as rounding) or is missing on either side. On release 1.1's layout (record h1) every one of the 53,654 nets has equal totals in both files. Release 1.1's hand-off SPEF had 6.4% more capacitance in all (199,663 fF against 187,693 fF), 1.4% less resistance, and 50,640 nets more than 1% off in capacitance (up to 66%, on nets of a few hundredths of a femtofarad) and 44,525 in resistance (up to 7.4%).
+
 Timing models
 ^^^^^^^^^^^^^
 
 Each corner's model is written in a session that has loaded only that corner, because with several corners loaded the fast model took the slow corner's clock-to-output, which hides hold at the top. The model's constraints are the functional ones without ``set_driving_cell``, so that the chip's own drive counts.
 
-The model carries the ``core_clk`` insertion delay as a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on ``core_clk``, with rise and fall tables over the input transition. The first entry of each table (an ideal input transition) equals the timer's latency at the register clock pins of the same session without the 5% derate, so the chip's timer applies its own derate. The step fails when either arc is missing or its first entry lies more than 10% from the timer's figure. The setup and hold arcs of the input ports and the clock-to-output arcs include the same insertion. Arcs whose paths start or end at an SRAM pin rest on the SRAM Liberty, which has a typical view only and is derated by 10%, so they are estimates.
+The model carries the insertion delay of ``core_clk`` and ``ring_clk`` as a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc on the clock pin, with rise and fall tables over the input transition. Setup and hold arcs of the inputs hold the margins with the 5% derates in them, since the chip's timer does not derate a check. Clock tree paths and clock-to-output arcs are cell delays to the chip's timer, which derates them itself, so they are written without derate.
 
-The insertion that ``make check-clock-tree`` reports is larger by the delay of the ``BUFx4_ASAP7_75t_L`` that the functional constraints put on ``core_clk`` and includes the SRAM clock pins.
+In the same session, after the model is written, the timer times every arc again on the flat block:
+
+- setup and hold of each input against its clock: data arrival from the port, less the capture clock's arrival at the register, plus the register's setup or hold time (the other way round for hold), the largest over the input's registers, at the constraints' derates;
+- clock-to-output of each output: its latest and earliest arrival from the clock edge, at the constraints' load (4 fF on the east outputs and ``in_ready``, 8 fF on the ring and scan outputs) and a derate of 1;
+- insertion of each clock: the earliest and latest arrival at its registers and SRAM clock pins, at a derate of 1.
+
+Each is taken at an ideal input transition, which is what the model's constraints give the ports, and again at 20 ps, a point of the model's tables above the 13 ps median transition that the functional constraints' ``BUFx4_ASAP7_75t_L`` gives the inputs at SS (10.9 to 78.0 ps over the 605 inputs, record h1). ``scripts/compare_model.py`` reads the model's tables at the same transitions and, for an output, at the model's pin capacitance plus the load. The step fails when any value differs by more than 3 ps, or when an arc of these kinds is on one side only. The tolerance covers two effects that were measured on release 1.1's layout (record h1). Setup tables read at a 20 ps clock and data transition together lie up to 2.0 ps above flat timing, since the model's tables do not hold the joint effect of both transitions exactly. Output tables read between their load points lie within 1.0 ps. Every other value agrees within 0.25 ps, and the insertion exactly. The faults that the check is there for are larger. Release 1.1's models, on the router's own extraction, differ by up to 18 ps at SS and 14 ps at FF, and a model written before the parasitics are read is off by up to 288 ps (the planted fault).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Values
+     - Setup
+     - Hold
+     - Clock to output
+     - Insertion, ``core_clk`` rise, min to max
+   * - SS
+     - 9,264
+     - 0.25 ps (2.0 at 20 ps)
+     - 0.01 ps
+     - 1.0 ps
+     - 216.3 to 293.9 ps (release 1.1: 214.8 to 291.3)
+   * - TT
+     - 9,264
+     - 0.12 ps (2.0 at 20 ps)
+     - 0.01 ps
+     - 0.5 ps
+     - 163.0 to 221.7 ps (release 1.1: 161.9 to 220.6)
+   * - FF
+     - 9,264
+     - 0.12 ps (2.0 at 20 ps)
+     - 0.01 ps
+     - 0.5 ps
+     - 133.4 to 182.6 ps (release 1.1: 132.4 to 181.5)
+
+The largest difference between model and flat timing in each group is given, from record h1. Arcs whose paths start or end at an SRAM pin rest on the SRAM Liberty, which has a typical view only and is derated by 10%, so they are estimates.
+
+The insertion that ``make check-clock-tree`` reports is larger by the delay of the ``BUFx4_ASAP7_75t_L`` that the functional constraints put on ``core_clk``, and is derated.
 
 Constraints
 ^^^^^^^^^^^
@@ -128,7 +169,7 @@ Our constraints set each port budget against the clock arrival at a register nea
 - ``-max``: the budget plus the mean late arrival of the clock at SS,
 - ``-min``: the budget plus the mean early arrival of the clock at FF.
 
-Both means are taken over the rising-edge registers of the clock, derates included, in each mode's session on the routed database with the extracted parasitics. The first lines of each file give them, one comment line a clock. The clocks stay propagated in the file, since a delay at a port counts from the clock's ideal edge either way. ``set_driving_cell`` is written without its library, so that the same file serves every corner.
+Both means are taken over the rising-edge registers of the clock, derates included, in each mode's session on the routed database with the hand-off SPEF. The session loads both corners, and its means equal those of a session with one corner loaded (291.4 ps late at SS and 154.5 ps early at FF for ``core_clk``, record h1). The first lines of each file give them, one comment line a clock. The clocks stay propagated in the file, since a delay at a port counts from the clock's ideal edge either way. ``set_driving_cell`` is written without its library, so that the same file serves every corner.
 
 Rule script
 -----------

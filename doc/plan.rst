@@ -381,7 +381,7 @@ Manufacturability rules
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own beside its clock pin, fed from one of the twelve nearest ungated nets that feed leaf buffers or clock gates. Once the tree is timed, the flow picks the feed whose arrival at the pin comes nearest to 5 ps ahead of the registers' mean at the slow corner, and no feed that leads by more than 10 ps, by the placement estimate. Extraction reads a long clock feed about 15 ps earlier than the estimate, so the pins lead by up to about 25 ps once routed (about half that at FF), which takes part of the SRAM's 50 ps input hold off the hold buffers. Six SRAMs are port registers, because the ports reach their pins through logic alone (the four FIFO SRAMs, the action SRAM and the template SRAM), so the lead must also keep them within the 30 ps port register window. The clock tree check measures all 14 pins against both budgets on the routed layout. ``ring_clk`` enters beside the ring pins and has its own small tree.
+``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own beside its clock pin, fed from one of the twelve nearest ungated nets that feed leaf buffers or clock gates. Once the tree is timed, the flow picks the feed whose arrival at the pin comes nearest to 5 ps ahead of the registers' mean at the slow corner, and no feed that leads by more than 10 ps, by the placement estimate. Extraction reads a long clock feed about 15 ps earlier than the estimate, so the pins lead by up to about 25 ps once routed (about half that at FF), which takes part of the SRAM's 50 ps input hold off the hold buffers. Six SRAMs are port registers, because the ports reach their pins through logic alone (the four FIFO SRAMs, the action SRAM and the template SRAM), so the lead must also keep them within the 30 ps port register window. The clock tree check measures all 14 pins against both budgets on the routed layout, extracted as sign-off extracts it. ``ring_clk`` enters beside the ring pins and has its own small tree.
 
 Power grid
 ~~~~~~~~~~

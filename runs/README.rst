@@ -146,3 +146,23 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,396
      - `r3/record.rst`
+   * - h1
+     - 0825392 and working tree (release 1.1.1's flow)
+     - none new: r3's layout, rebuilt from the clock tree byte for byte; hand-off views, models against flat timing, SPEF against sign-off's, clock tree check on sign-off's extraction
+     - +67.2 (r3)
+     - 0
+     - +7.7 (r3)
+     - 0
+     - 0
+     - 9,396 (r3)
+     - `h1/record.rst`
+   * - c3
+     - c20b49b (r3's clone and build)
+     - record run on release 1.1's layout, ``signoff run --record`` (SIGNOFF PASS, 29 checks); renewed ``runs/signoff.csv``
+     - +67.2 (estimate)
+     - 0
+     - +7.7 (estimate)
+     - 0
+     - 0
+     - 9,396
+     - `c3/record.rst`
