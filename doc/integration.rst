@@ -24,7 +24,7 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers: 360 ps for every ``core_clk`` input, 450 ps for every ``core_clk`` output, 1.6 ns for the ring ports, and 4.0 ns for every port in scan shift. The scheduler and the MAC must meet the other side of these budgets with the block's insertion delay added to their own trees.
 
-Hold inside the block at FF is +7.7 ps (an estimate, on a table write into the template SRAM) in release 1.1, against +7.3 ps in release 1.0. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
+Hold inside the block at FF is +7.7 ps (an estimate, on a table write into the template SRAM) in releases 1.1 and 1.1.1, which share the layout, against +7.3 ps in release 1.0. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
 
 Resets
 ------
@@ -112,7 +112,7 @@ Parasitics
 
 Every extraction of the flow runs OpenROAD's extractor on a DEF of the layout with the kit's rules and the kit's via resistances on the cut layers, as sign-off does. This covers the route, ECO and final stages, the clock tree check and the hand-off. The hand-off SPEF is the final stage's extraction, so the models, the constraints and the final stage's timing read the same parasitics. The router's own extractor gives vias no resistance, and release 1.1's hand-off SPEF came from it.
 
-After the sign-off run, ``make parasitics-compare`` sets each corner's hand-off SPEF against sign-off's parasitics of the same layout, net by net in total capacitance and total resistance, and fails when a net differs by more than 1% (differences under 0.01 fF or 0.1 ohm count as rounding) or is missing on either side. On release 1.1's layout (record h1) every one of the 53,654 nets has equal totals in both files. Release 1.1's hand-off SPEF had 6.4% more capacitance in all (199,663 fF against 187,693 fF), 1.4% less resistance, and 50,640 nets more than 1% off in capacitance (up to 66%, on nets of a few hundredths of a femtofarad) and 44,525 in resistance (up to 7.4%).
+After the sign-off run, ``make parasitics-compare`` sets each corner's hand-off SPEF against sign-off's parasitics of the same layout, net by net in total capacitance and total resistance, and fails when a net differs by more than 1% (differences under 0.01 fF or 0.1 ohm count as rounding) or is missing on either side. On release 1.1's layout, which release 1.1.1 keeps, every one of the 53,654 nets has equal totals in both files (record h1 and run r4). Release 1.1's hand-off SPEF had 6.4% more capacitance in all (199,663 fF against 187,693 fF), 1.4% less resistance, and 50,640 nets more than 1% off in capacitance (up to 66%, on nets of a few hundredths of a femtofarad) and 44,525 in resistance (up to 7.4%).
 
 Timing models
 ^^^^^^^^^^^^^
@@ -157,7 +157,7 @@ Each is taken at an ideal input transition, which is what the model's constraint
      - 0.5 ps
      - 133.4 to 182.6 ps (release 1.1: 132.4 to 181.5)
 
-The largest difference between model and flat timing in each group is given, from record h1. Arcs whose paths start or end at an SRAM pin rest on the SRAM Liberty, which has a typical view only and is derated by 10%, so they are estimates.
+The largest difference between model and flat timing in each group is given, from record h1, and the release run r4 repeated every figure. Arcs whose paths start or end at an SRAM pin rest on the SRAM Liberty, which has a typical view only and is derated by 10%, so they are estimates.
 
 The insertion that ``make check-clock-tree`` reports is larger by the delay of the ``BUFx4_ASAP7_75t_L`` that the functional constraints put on ``core_clk``, and is derated.
 

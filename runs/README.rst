@@ -166,3 +166,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,396
      - `c3/record.rst`
+   * - r4
+     - 061bfe6
+     - release 1.1.1 from a fresh clone, ``make signoff`` with ``--release`` (SIGNOFF PASS, nothing open, record 18 of 18, faults 10 of 10); layout byte for byte r3's
+     - +67.2 (estimate)
+     - 0
+     - +7.7 (estimate)
+     - 0
+     - 0
+     - 9,396
+     - `r4/record.rst`
