@@ -167,8 +167,8 @@ finish: $(FLOW_BUILD)/final.odb
 # fast model took the slow corner's clock-to-output. Their constraints leave out set_driving_cell, which the
 # model would count into every arc. Each model is compared with flat timing of the block from its own session
 # (scripts/compare_model.py), and is removed if any arc differs by more than HANDOFF_MODEL_TOLERANCE ps. The
-# constraints of each mode are written from a session with both corners and the same parasitics, so that the
-# mean clock arrival of each corner can go into the port budgets.
+# constraints of each mode put the port budgets on the ideal clock with the reference pin's arrival, from a
+# session at SS for the -max budgets and one at FF for the -min budgets.
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_MODES ?= func scan_shift
@@ -218,13 +218,52 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spe
 	  | grep . || tail -5 $(FLOW_BUILD)/logs/handoff_$*_model.log; rm -f $@.tmp $@; exit 1; }
 	@mv $@.tmp $@
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(FUNC_SDC) $(SCAN_SDC) \
-  $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_ss.spef $(HANDOFF_DIR)/$(TOP)_ff.spef \
+  $(FUNC_SDC) $(SCAN_SDC) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
 	@echo constraints of $(TOP) in mode $*
-	@HANDOFF_VIEW=constraints DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_MODE_SDC=$(handoff_sdc_$*) \
-	HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(TOP)_ss.spef HANDOFF_SDC=$@ \
-	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*_sdc.log 2>&1 \
-	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*_sdc.log; rm -f $@; exit 1; }
+	@HANDOFF_VIEW=constraints HANDOFF_SIDE=max HANDOFF_LIBS="$(handoff_libs_ss)" DATABASE=$(FLOW_BUILD)/final.odb \
+	HANDOFF_MODE_SDC=$(handoff_sdc_$*) HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(TOP)_ss.spef HANDOFF_SDC=$@.max \
+	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*_sdc_ss.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*_sdc_ss.log; rm -f $@.max $@; exit 1; }
+	@HANDOFF_VIEW=constraints HANDOFF_SIDE=min HANDOFF_LIBS="$(handoff_libs_ff)" DATABASE=$(FLOW_BUILD)/final.odb \
+	HANDOFF_MODE_SDC=$(handoff_sdc_$*) HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(TOP)_ff.spef HANDOFF_SDC_BASE=$@.max \
+	HANDOFF_SDC=$@ $(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*_sdc_ff.log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/handoff_$*_sdc_ff.log; rm -f $@.max $@; exit 1; }
+	@rm -f $@.max
+
+# PORT BUDGET CHECK
+# Each mode's written file and its own constraints are timed on the hand-off netlist and SPEF, one corner a
+# session, and every port's worst setup and hold slack is compared (scripts/compare_budgets.py). The -max
+# budgets are judged at SS and the -min budgets at FF, the corners whose arrivals they took.
+HANDOFF_BUDGET_TOLERANCE ?= 0.2
+HANDOFF_BUDGET_CORNERS = ss ff
+handoff_check_sdc_own = $(handoff_sdc_$(1))
+handoff_check_sdc_written = $(HANDOFF_DIR)/$(TOP)_$(1).sdc
+PORT_SLACKS = $(FLOW_BUILD)/reports/port_slacks
+
+define port_slacks_rule
+$(PORT_SLACKS)/$(1)_$(2)_$(3).tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(2).spef \
+  $(HANDOFF_DIR)/$(TOP)_$(1).sdc $(FUNC_SDC) $(SCAN_SDC) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(PORT_SLACKS) $(FLOW_BUILD)/logs
+	@HANDOFF_VIEW="port slacks" HANDOFF_LIBS="$(handoff_libs_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	HANDOFF_CHECK_SDC=$(call handoff_check_sdc_$(3),$(1)) HANDOFF_PARASITICS=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
+	HANDOFF_SLACKS=$$@.tmp $(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/port_slacks_$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/logs/port_slacks_$(1)_$(2)_$(3).log; rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(foreach kind,own written,\
+  $(eval $(call port_slacks_rule,$(mode),$(corner),$(kind))))))
+
+$(FLOW_BUILD)/reports/handoff_%_budgets.rpt: scripts/compare_budgets.py \
+  $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(PORT_SLACKS)/%_$(corner)_own.tsv $(PORT_SLACKS)/%_$(corner)_written.tsv)
+	@echo port budgets of $(TOP) in mode $*
+	@python3 scripts/compare_budgets.py $* $(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
+	  $(corner):$(PORT_SLACKS)/$*_$(corner)_own.tsv:$(PORT_SLACKS)/$*_$(corner)_written.tsv) \
+	  --tolerance $(HANDOFF_BUDGET_TOLERANCE) --report $@.tmp > $(FLOW_BUILD)/logs/handoff_$*_budgets.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/logs/handoff_$*_budgets.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@.tmp; exit 1; fi
+	@mv $@.tmp $@
 
 $(FLOW_BUILD)/reports/abstract_corner.png: $(HANDOFF_DIR)/$(TOP).lef scripts/abstract_picture.py
 	@mkdir -p $(dir $@)
@@ -232,7 +271,8 @@ $(FLOW_BUILD)/reports/abstract_corner.png: $(HANDOFF_DIR)/$(TOP).lef scripts/abs
 	  > $(FLOW_BUILD)/logs/abstract_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/abstract_picture.log; exit 1; }
 
 # The abstract, constraints, netlist and parasitics are checked every time the views are asked for.
-handoff: $(HANDOFF_VIEWS) $(FLOW_BUILD)/reports/abstract_corner.png
+handoff: $(HANDOFF_VIEWS) $(FLOW_BUILD)/reports/abstract_corner.png \
+  $(foreach mode,$(HANDOFF_MODES),$(FLOW_BUILD)/reports/handoff_$(mode)_budgets.rpt)
 	@echo hand-off check of $(TOP)
 	@DATABASE=$(FLOW_BUILD)/final.odb $(PNR_RUN) scripts/check_handoff.tcl > $(FLOW_BUILD)/logs/check_handoff.log 2>&1; \
 	status=$$?; sed -n '/^abstract\|^pin order\|^constraints\|^netlist\|^parasitics\|^PASS\|^FAIL\|^Error\|^  /p' \

@@ -59,6 +59,24 @@ proc uncovered {area holes} {
   return $rects
 }
 
+proc read_lines {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  return $lines
+}
+
+proc read_corner_libraries {libs} {
+  set_thread_count $::env(THREADS)
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
 proc lef_rect {rect} {
   format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {ord::dbu_to_microns $value}]
 }
@@ -191,67 +209,133 @@ if {$env(HANDOFF_VIEW) eq "layout"} {
   puts "abstract: [llength $ordered] signal pins, [llength $supply_pins] supply pins, $obstruction_count obstructions"
 } elseif {$env(HANDOFF_VIEW) eq "constraints"} {
   # CONSTRAINTS OF ONE MODE
-  # The mode's port budgets count from the clock arrival at a register near the mean, through a reference pin,
-  # which the timer takes late for -max and early for -min. The written file puts each budget on the ideal clock
-  # instead, with the mean late arrival at SS added to -max and the mean early arrival at FF to -min, derates
-  # included. The latest and earliest arrival over the two corners are those of SS and FF.
-  set env(FUNC_SDC) $env(HANDOFF_MODE_SDC)
-  source [file join [file dirname [info script]] setup_corners.tcl]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $env(HANDOFF_PARASITICS)
-  }
-  set arrivals {}
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach side {max min} {
-      set values {}
-      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set value [get_property $pin arrival_${side}_rise]
-        if {$value ne "" && abs($value) < 1e6} {
-          lappend values $value
-        }
-      }
-      if {![llength $values]} {
-        error "$name reaches no register"
-      }
-      dict set arrivals $name $side [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-  }
+  # The mode's port budgets count from the clock arrival at a reference pin, a register near the mean. The timer
+  # launches an input at the pin's late arrival for -max and its early arrival for -min, and captures an output
+  # at the early arrival for -max and the late one for -min. The written file puts each budget on the ideal clock
+  # instead: inputs add the arrival that launches them, outputs subtract the one that captures them. -max budgets
+  # take the arrivals at SS and -min budgets those at FF, each corner timed in a session of its own, so a run
+  # at SS converts the -max lines and a run at FF the -min lines of the file that the SS run left.
+  read_corner_libraries $env(HANDOFF_LIBS)
+  read_db $env(DATABASE)
+  read_sdc $env(HANDOFF_MODE_SDC)
+  read_spef $env(HANDOFF_PARASITICS)
+  set side $env(HANDOFF_SIDE)
   set written $env(HANDOFF_SDC).tool
   write_sdc -digits 4 $written
-  set channel [open $written]
-  set lines [split [read $channel] \n]
-  close $channel
+  set tool_lines [read_lines $written]
   file delete $written
-
-  set sdc [open $env(HANDOFF_SDC) w]
-  dict for {name sides} $arrivals {
-    puts $sdc [format "# %s mean arrival at the registers: late %.1f ps at SS for -max, early %.1f ps at FF for -min" $name \
-      [dict get $sides max] [dict get $sides min]]
-  }
-  set replaced 0
-  foreach line $lines {
-    if {[regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$} $line -> command budget rest] &&
-        [regexp { -reference_pin (\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $rest reference]} {
-      if {![regexp {\-clock \[get_clocks \{?([^\}\] ]+)\}?\]} $rest -> clock]} {
-        error "no clock in: $line"
-      }
-      set rest [string map [list $reference ""] $rest]
-      set sides [regexp -all -inline -- {-(?:max|min)\y} $rest]
-      if {[llength $sides] != 1} {
-        error "budget without exactly one of -max and -min: $line"
-      }
-      set side [string range [lindex $sides 0] 1 end]
-      set line [format "%s %.4f %s" $command [expr {$budget + [dict get $arrivals $clock $side]}] $rest]
-      incr replaced
+  set converted {}
+  set references {}
+  foreach line $tool_lines {
+    if {![regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$} $line -> command budget rest] ||
+        ![regexp { -reference_pin (\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $rest -> reference]} {
+      continue
     }
-    # The driving cell names a library of the SS corner, so -library is left out for the cell to be found at
-    # every corner.
+    set rest [string map [list " -reference_pin $reference" ""] $rest]
+    set sides [regexp -all -inline -- {-(?:max|min)\y} $rest]
+    if {[llength $sides] != 1} {
+      error "budget without exactly one of -max and -min: $line"
+    }
+    if {[lindex $sides 0] ne "-$side"} {
+      continue
+    }
+    set pins [get_pins [lindex [string trim $reference {[]}] end]]
+    if {[llength $pins] != 1} {
+      error "reference pin that is not one pin: $line"
+    }
+    set late [expr {$command eq "set_input_delay" ? $side eq "max" : $side eq "min"}]
+    set arrival [get_property $pins [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      error "no clock arrival at [get_full_name $pins]: $line"
+    }
+    set ideal [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+    lappend converted [list $command -$side $rest [format "%s %.4f %s" $command $ideal $rest]]
+    dict set references [list [expr {$late ? "late" : "early"}] [get_full_name $pins]] $arrival
+  }
+  if {![llength $converted]} {
+    error "no -$side port budget with a reference pin in $env(HANDOFF_MODE_SDC)"
+  }
+
+  # The SS run starts from the file as the timer writes it, the FF run from the SS run's file.
+  if {$side eq "max"} {
+    set source_lines $tool_lines
+  } else {
+    set source_lines [read_lines $env(HANDOFF_SDC_BASE)]
+  }
+  set sdc [open $env(HANDOFF_SDC).tmp w]
+  set corner [expr {$side eq "max" ? "SS" : "FF"}]
+  dict for {reference arrival} $references {
+    lassign $reference kind pin
+    puts $sdc [format "# -%s budgets at %s: %s arrival %.4f ps at %s" $side $corner $kind $arrival $pin]
+  }
+  set index 0
+  foreach line $source_lines {
+    if {[regexp {^(set_input_delay|set_output_delay) \S+ (.*)$} $line -> command rest] &&
+        [regexp { -reference_pin } $rest] && [regexp -- "-$side\\y" $rest]} {
+      lassign [lindex $converted $index] expected_command - expected_rest replacement
+      regsub { -reference_pin (\[get_pins \{[^\}]*\}\]|\[get_pins [^\]]*\]|\S+)} $rest "" rest
+      if {$command ne $expected_command || $rest ne $expected_rest} {
+        error "budget $index differs between the corners' sessions:\n$line\n$replacement"
+      }
+      set line $replacement
+      incr index
+    }
+    # The driving cell names a library of one corner, so -library is left out for the cell to be found at every
+    # corner.
     regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
     puts $sdc $line
   }
   close $sdc
-  puts "constraints: $replaced port budgets moved to the ideal clock"
+  if {$index != [llength $converted]} {
+    error "[llength $converted] -$side budgets converted and $index replaced"
+  }
+  file rename -force $env(HANDOFF_SDC).tmp $env(HANDOFF_SDC)
+  puts "constraints: $index -$side port budgets moved to the ideal clock at $corner"
+} elseif {$env(HANDOFF_VIEW) eq "port slacks"} {
+  # PORT SLACKS OF ONE MODE
+  # The worst setup and hold slack of every port under one set of constraints, at one corner. Under the mode's
+  # own constraints an output's capture at the reference pin shares clock tree with its launch, and the timer
+  # gives the shared part's early-late difference back (clock reconvergence pessimism). The written file has no
+  # such common path, so each path's credit is listed for the comparison.
+  read_corner_libraries $env(HANDOFF_LIBS)
+  read_verilog $env(HANDOFF_NETLIST)
+  link_design $env(TOP)
+  read_sdc $env(HANDOFF_CHECK_SDC)
+  read_spef $env(HANDOFF_PARASITICS)
+  set out [open $env(HANDOFF_SLACKS) w]
+  set directions {}
+  foreach port [all_inputs] {
+    lappend directions $port -from
+  }
+  foreach port [all_outputs] {
+    lappend directions $port -to
+  }
+  foreach {port direction} $directions {
+    set name [get_full_name $port]
+    foreach side {max min} {
+      set ends [find_timing_paths $direction $port -path_delay $side -group_path_count 1000 -endpoint_path_count 50 \
+        -unique_paths_to_endpoint]
+      set worst ""
+      set credit_free ""
+      foreach end $ends {
+        if {[$end is_unconstrained]} {
+          continue
+        }
+        set slack [expr {[$end slack] * 1e12}]
+        set credit [expr {abs([$end check_crpr]) * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$credit_free eq "" || $slack - $credit < $credit_free} {
+          set credit_free [expr {$slack - $credit}]
+        }
+      }
+      if {$worst ne ""} {
+        puts $out [format "%s\t%s\t%.4f\t%.4f" $name $side $worst $credit_free]
+      }
+    }
+  }
+  close $out
 } else {
   # LIBRARIES OF ONE CORNER
   set_thread_count $env(THREADS)

@@ -305,7 +305,7 @@ if {$file_order ne $listed} {
 
 # CONSTRAINTS
 # Each mode's file must read on its own: no sourced file, no procedure, no reference pin, and every port budget
-# a plain number against a clock.
+# a plain number against a clock. Its head names the reference arrivals that the budgets took.
 foreach mode $env(HANDOFF_MODES) {
   set path [file join $handoff ${top}_$mode.sdc]
   if {![file exists $path]} {
@@ -317,7 +317,7 @@ foreach mode $env(HANDOFF_MODES) {
   set line_number 0
   foreach line [split [read_file $path] \n] {
     incr line_number
-    if {[regexp {^\s*#.*mean arrival} $line]} {
+    if {[regexp {^\s*# -(max|min) budgets at (SS|FF): (early|late) arrival} $line]} {
       incr arrivals
     }
     if {[regexp {^\s*(#|$)} $line]} {
