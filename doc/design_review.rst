@@ -153,3 +153,23 @@ Release 1.1 gates the clocks of the enabled register groups, moves each SRAM's c
      - low
      - The plan derives the internal budget at SS (period less input delay, uncertainty, gate setup, the gate's lead and derate).
      - sign-off's clock gating checks in both modes at SS, TT and FF
+
+Hand-off review
+---------------
+
+Cases found in the hand-off views after their release, with the run that showed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.1.1's hand-off constraints added the mean register arrival to every port budget, outputs included. With ``-reference_pin`` the outside register captures an output at the reference pin's arrival, so on the ideal clock that arrival must come off the budget. The file asked every east output and ``in_ready`` to arrive 137.6 ps after the ideal edge at SS (741.4 ps written for a 450 ps budget), and 537 of the 555 outputs read below 0 under it, down to -456.7 ps, against +81.5 ps under our own constraints. At FF the output hold budgets were up to 340.0 ps optimistic (record h2).
+     - medium
+     - Outputs subtract the reference arrival that captures them (early at SS for ``-max``, late at FF for ``-min``) and inputs add the one that launches them (late at SS, early at FF), from the reference pin itself rather than the mean, each corner in a session of its own. Release 1.1.2.
+     - the port budget check of ``make handoff`` (every port's setup slack at SS and hold slack at FF within 0.2 ps of the mode's own constraints) and the planted fault ``handoff_budgets``

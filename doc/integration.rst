@@ -89,10 +89,10 @@ Hand-off views
      - hand-off check: instances and nets against the database
    * - ``tredegar_sre_func.sdc``, ``tredegar_sre_scan_shift.sdc``
      - constraints of each mode, self-contained
-     - a session with SS and FF timing for each mode, on the hand-off SPEF
-     - hand-off check: no ``source``, procedure or reference pin, every port budget a number against a clock
+     - two sessions for each mode on the hand-off SPEF, one at SS for the ``-max`` budgets and one at FF for the ``-min`` budgets
+     - hand-off check: no ``source``, procedure or reference pin, every port budget a number against a clock; the port budget check: every port's setup slack at SS and hold slack at FF against the mode's own constraints, within 0.2 ps
 
-A picture of the abstract's south-west corner goes to ``reports/abstract_corner.png`` of the build, and the comparison of each timing model to ``reports/handoff_CORNER_model.rpt``.
+A picture of the abstract's south-west corner goes to ``reports/abstract_corner.png`` of the build, the comparison of each timing model to ``reports/handoff_CORNER_model.rpt``, and the port budget check of each mode to ``reports/handoff_MODE_budgets.rpt``.
 
 Abstract
 ^^^^^^^^
@@ -164,12 +164,70 @@ The insertion that ``make check-clock-tree`` reports is larger by the delay of t
 Constraints
 ^^^^^^^^^^^
 
-Our constraints set each port budget against the clock arrival at a register near the mean of all the block's registers, through a reference pin that the sign-off procedures pick. The timer takes that pin's late arrival for ``-max`` and its early arrival for ``-min``. The hand-off file has the budget on the ideal clock instead, as a plain number:
+Our constraints set each port budget against the clock arrival at a reference pin, a register clock pin near the mean arrival of the block's registers that the sign-off procedures pick for each clock. The timer reads that pin's arrival as the outside register's clock, in the pessimistic sense for each check:
 
-- ``-max``: the budget plus the mean late arrival of the clock at SS,
-- ``-min``: the budget plus the mean early arrival of the clock at FF.
+.. list-table::
+   :header-rows: 1
 
-Both means are taken over the rising-edge registers of the clock, derates included, in each mode's session on the routed database with the hand-off SPEF. The session loads both corners, and its means equal those of a session with one corner loaded (291.4 ps late at SS and 154.5 ps early at FF for ``core_clk``, record h1). The first lines of each file give them, one comment line a clock. The clocks stay propagated in the file, since a delay at a port counts from the clock's ideal edge either way. ``set_driving_cell`` is written without its library, so that the same file serves every corner.
+   * - Budget
+     - The outside register's edge is
+     - Written on the ideal clock as
+     - Taken at
+   * - input ``-max``
+     - the launch, at the pin's late arrival
+     - budget + late arrival
+     - SS
+   * - input ``-min``
+     - the launch, at the pin's early arrival
+     - budget + early arrival
+     - FF
+   * - output ``-max``
+     - the capture, at the pin's early arrival
+     - budget - early arrival
+     - SS
+   * - output ``-min``
+     - the capture, at the pin's late arrival
+     - budget - late arrival
+     - FF
+
+An input launched later arrives later, so its budget grows by the arrival. An output captured later may arrive later, so its budget shrinks by it. Each corner is timed in a session of its own on the routed database with the hand-off SPEF, as sign-off times it, and its own reference pin is used. The first lines of each file name every reference pin and arrival taken. The clocks stay propagated in the file, since a delay at a port counts from the clock's ideal edge either way. ``set_driving_cell`` is written without its library, so that the same file serves every corner.
+
+Worked at 909 ps on release 1.1.1's layout (record h2). The SS reference for ``core_clk`` is ``u_lookup.packet_compressed`` (early 246.76 ps, late 286.51 ps), and the FF reference is a header queue bit (early 160.63 ps, late 185.48 ps).
+
+- West input ``in_length[0]``: ``-max`` 360 + 286.51 = 646.51 ps, so the data must arrive 646.51 ps after the ideal edge at SS. ``-min`` 0 + 160.63 = 160.63 ps at FF.
+- East output ``out_valid``: ``-max`` 450 - 246.76 = 203.24 ps, so the output is due at 909 - 30 - 203.24 = 675.76 ps after the ideal edge at SS. ``-min`` 0 - 185.48 = -185.48 ps, so at FF it must not change before 185.48 + 10 = 195.48 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, budget
+     - Release 1.1.1
+     - Release 1.1.2
+   * - ``in_length[0]``, 360 ps / 0
+     - 651.40 / 154.50
+     - 646.51 / 160.63
+   * - ``out_valid``, 450 ps / 0
+     - 741.40 / 154.50
+     - 203.24 / -185.48
+   * - ``ring_in_valid``, 1.6 ns / 0
+     - 1,776.28 / 93.25
+     - 1,772.71 / 91.77
+   * - ``ring_out_valid``, 1.6 ns / 0
+     - 1,776.28 / 93.25
+     - 1,453.67 / -107.36
+
+Release 1.1.1 added the mean register arrival to every budget, outputs included. Its east outputs were due 137.6 ps after the ideal edge, before any register of the block is clocked, and its output hold budgets hid up to 340 ps of a miss.
+
+Port budget check
+"""""""""""""""""
+
+``make handoff`` times each mode on the hand-off netlist and SPEF under its written file and under its own constraints, in one session a corner at SS and at FF, with the same libraries and setup. ``scripts/compare_budgets.py`` then compares the worst setup and hold slack of every port, inputs and outputs, core and ring ports alike, and fails when a port is timed under one file only or when a judged slack differs by more than 0.2 ps.
+
+- ``-max`` budgets are judged by setup slack at SS and ``-min`` budgets by hold slack at FF, the corners whose arrivals they took. The other two (hold at SS and setup at FF) are listed in the report and not judged. A file of plain numbers holds one arrival for each budget, and the reference arrival differs between the corners by 100 ps or so.
+- An output path that the own constraints capture at the reference pin shares the top of the clock tree with its launch, and the timer gives the shared part's early-late difference back (clock reconvergence pessimism removal). The ideal clock of the written file shares nothing with the tree, so it gets no such credit. The check sets each written slack against the own slack less that credit, path by path, and the report lists both. The credit reaches 26.4 ps at SS and 12.1 ps at FF (``ring_out_data[0]`` and ``scan_out[15]``), by which the written file is the more pessimistic. A chip's own clock tree shares even less with the block's.
+- Both sides read the same netlist, parasitics and libraries, and the written budgets carry four decimals, so the two agree to the timer's rounding. On release 1.1.1's layout the largest judged difference was 0.001 ps over 1,157 and 1,158 ports of the two modes (record h2). The tolerance of 0.2 ps leaves room for that rounding and is far below the smallest error of the kinds that the check is there for: the mean register arrival in place of the reference pin's moved inputs by 4.9 ps, and release 1.1.1's file was up to 538.2 ps off at SS and 340.0 ps at FF.
+
+The planted fault ``handoff_budgets`` adds the reference arrival to every budget, as release 1.1.1 did, and the check fails on it in every sign-off run.
 
 Rule script
 -----------

@@ -176,3 +176,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,396
      - `r4/record.rst`
+   * - h2
+     - 07f8ea6 and working tree (release 1.1.2's hand-off)
+     - none new: release 1.1.1's layout rebuilt at 8 threads, final report equal to r4's; hand-off constraints of releases 1.1.1 and 1.1.2 timed against our own, port by port
+     - +67.2 (r4)
+     - 0
+     - +7.7 (r4)
+     - 0
+     - 0
+     - 9,396 (r4)
+     - `h2/record.rst`

@@ -1,0 +1,70 @@
+Releases
+========
+
+Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Layout
+     - What changed
+   * - 1.1.2
+     - the commit that records run r5
+     - r5
+     - release 1.1's, byte for byte
+     - hand-off constraints: output budgets take the reference arrival off, and every port's slack is checked against our own constraints
+   * - 1.1.1
+     - 061bfe6
+     - r4
+     - release 1.1's, byte for byte
+     - one extraction with via resistances for the whole flow and hand-off, models and SPEF checked against flat timing and sign-off
+   * - 1.1
+     - c20b49b
+     - r3
+     - new
+     - clock gates, timed SRAM clock feeds, fewer repair buffers, setup closed on extracted wires
+   * - 1.0
+     - d4a8d0b
+     - r1
+     - new
+     - first release
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 mends the hand-off constraints of release 1.1.1 and keeps its layout. Release 1.1.1's file added the mean register arrival to every port budget, outputs included, so its east outputs were due before any register of the block is clocked, and its output hold budgets were up to 340 ps optimistic (record h2). Outputs now subtract the reference arrival that captures them and inputs add the one that launches them, each corner in a session of its own. A new step of ``make handoff`` times each mode under the written file and under our own constraints and compares every port's slack within 0.2 ps, and the planted fault ``handoff_budgets`` shows it failing. The layout scripts are unchanged, and the layout is release 1.1's byte for byte.
+
+Release 1.1.1
+-------------
+
+Signed off: run r4 made a fresh clone of commit 061bfe6, ran ``make signoff`` with ``signoff run --release``, and ``signoff`` (the machine's sign-off command, the project's only sign-off) gave SIGNOFF PASS with 30 checks, in both modes at SS, TT and FF, with nothing open. All 10 planted faults were caught, every own check passed, and the record check found all 18 figures equal to those in ``runs/signoff.csv``, which run c3 renewed with ``--record`` on the same layout. ``signoff/pending`` is empty.
+
+Release 1.1.1 is a hand-off release on release 1.1's layout, which it rebuilds byte for byte (the final DEF equals run r3's, and the GDS differs only in its time stamps). Every figure of the README's table comes from run r4 (commit 061bfe6) and equals run r3's (commit c20b49b). The exceptions are the clock rows and the hand-off row, which release 1.1.1 measures on sign-off's extraction. What changed:
+
+- every extraction of the flow runs one script, with the kit's via resistances as sign-off extracts (``flow/parasitics.tcl``), in the layout stages, the clock tree check and the hand-off;
+- the hand-off SPEF is the final stage's extraction and equals sign-off's parasitics in all 53,654 nets, where release 1.1's had 6.4% more capacitance in all;
+- each corner's timing model is timed again arc by arc on the flat block in its own session, and all 9,264 of its values lie within 2.0 ps, against a tolerance of 3 ps, where release 1.1's models were up to 18 ps off;
+- the clock tree check on the same extraction reads insertion up to 319.2 ps, skew 65.3 ps and a port register window of 29.1 ps, all within their limits, so the clock tree and the layout stay as released (records h1 and r4).
+
+Release 1.1
+-----------
+
+Signed off: run r3 made a fresh clone of commit c20b49b, ran ``make signoff`` with ``signoff run --release`` and gave SIGNOFF PASS with nothing open. Every planted fault was caught, every own check passed, and the record check found every figure within its tolerance of the closure run c2 (commit 623b039), whose flow differs only in the extraction. An earlier release run, r2 of commit bb7d231 (c2's flow), also passed with ``--release``, but its hold at FF was +1.1 ps (est.), and r3 supersedes it. Release 1.1's hand-off views and clock tree check were timed on the router's own extraction, which gives vias no resistance.
+
+Release 1.1 takes area and power out of release 1.0 with the function, ports, 8-cycle latency and outline unchanged, and the testbench and reference model as locked (records a1 to a4, and the instance ledger in ``doc/plan.rst``):
+
+- 49 clock gates on every enabled register group of 32 bits or more, in the RTL through the clock gate wrapper, in place of per-bit feedback multiplexers and the buffer trees on their enables;
+- no buffers kept from the placer's trial repairs, and hold repair on missed ends only;
+- each SRAM clock feed chosen by its timed arrival, within the skew budget and the port register window;
+- setup closed on extracted wires in the ECO, to 60 ps, on parasitics extracted with the kit's via resistances, as sign-off does.
+
+Against release 1.0 it has 50,662 logic instances instead of 59,733, 9,396 um2 of cells instead of 10,137, 1,085,703 um of signal wire instead of 1,086,831, 117.8 mW instead of 123.9 mW on the workload (est.), setup +67.2 ps at SS (est.) instead of +53.1 ps, and hold +7.7 ps at FF (est.) instead of +7.3 ps. One of its own targets is missed, as the table shows: the block is 662 instances over 50,000 after three attempts.
+
+Release 1.0
+-----------
+
+Signed off: run r1 made a fresh clone of commit d4a8d0b, ran ``make signoff`` with ``signoff run --release`` and gave SIGNOFF PASS with nothing open. Its figures are in ``runs/r1/record.rst`` and in the release 1.0 column of the README's table.
+
