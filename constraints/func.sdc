@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# The speed grade gives the core period in ps (CORE_PERIOD): 909 at 1.1 GHz, 833 at 1.2 GHz.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -65,7 +67,7 @@ set_input_delay {*}$ring_outside -max 1600 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # Both reset pins are asynchronous and enter only two-flop synchronizers, in either domain. Each is bounded to one
 # period of its own clock, input delay included, in place of a clock check, and has no hold check.
-set_max_delay -ignore_clock_latency 909 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -73,7 +75,7 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # Between core_clk and ring_clk only toggles that pass two-flop synchronizers cross, with data held stable
 # behind them for several destination cycles. Each path is bounded to one core period so that the data settles
 # before the toggle is seen, and hold is not checked between the asynchronous clocks.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

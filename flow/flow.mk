@@ -42,7 +42,7 @@ export PNR_DONT_USE
 # the listed files and settings differs from the one it holds.
 define stage_key
 	@mkdir -p $(dir $@)
-	@{ echo '$(TOOL_VERSIONS)' '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(TOOL_VERSIONS)' '$(2)'; sha256sum $(1) $(GRADE_SETTINGS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -178,7 +178,7 @@ handoff_libs_tt = $(call corner_libs,TT) $(MACRO_LIBS)
 handoff_libs_ff = $(FAST_LIBS)
 handoff_sdc_func = $(FUNC_SDC)
 handoff_sdc_scan_shift = $(SCAN_SDC)
-HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl parasitics.tcl pin_order.tcl handoff.tcl)
+HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl parasitics.tcl pin_order.tcl handoff.tcl) $(GRADE_SETTINGS)
 HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP)_$(corner),.lib .spef))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_CORNER_VIEWS) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)

@@ -93,3 +93,7 @@ foreach flavour {L SL} {
 # ECO
 set eco_setup_margin 60                  ;# ps on extracted wires, release 1.0's +53.1 ps at sign-off and some in hand
 set eco_hold_margin 8                    ;# ps, release 1.0's +7.3 ps at sign-off and some in hand
+
+# SPEED GRADE
+# The grade's own file sets the core period and whatever it changes of the values above.
+source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]

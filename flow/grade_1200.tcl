@@ -1,0 +1,17 @@
+# SPEED GRADE 1.2 GHZ
+# The same RTL, floorplan and flow as the 1.1 GHz grade. Only what a measurement at 833 ps gave a reason to
+# change is set here, and the values of flow/settings.tcl hold for the rest.
+set core_period 833                      ;# ps
+
+# ROUTING
+# Global route reads setup pessimistic against the routed, extracted layout, by 47 ps at 909 ps (r3) and by
+# 101 ps at 833 ps (g1), where one FIFO write-data net took a 465 um detour around the congestion at the FIFO
+# pin edge and was routed in 129 um. The stop threshold of the 1.1 GHz grade, 2% of its period, stopped g1
+# at -64.2 ps although its routed layout read +36.5 ps. A tenth of the period stays below both offsets.
+set route_least_wns -83                  ;# ps
+
+# ECO
+# Both margins are kept. The ECO took g1 from +36.5 to +52.8 ps of setup and from -19.6 to +8.1 ps of hold
+# with 8.8% SLVT, so the 1.1 GHz grade's margins are reached or nearly so at 833 ps too.
+set eco_setup_margin 60                  ;# ps
+set eco_hold_margin 8                    ;# ps

@@ -1,0 +1,145 @@
+include = ["signoff/tredegar_sre_1200.limits.toml", "signoff/tredegar_sre_common.toml"]
+design = "design_1200.json"
+patience = 3
+
+[files]
+synth = "build/1200/flow/synth.v"
+def = "build/1200/flow/final.def"
+gds = "build/1200/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# FAULTS
+# Each own check is seen to fail on one planted fault. The layout faults rebuild from the stage that their
+# patch touches, so needs lists the databases and keys upstream of it and those that the check reads.
+[[fault]]
+patch = "tests/cases/faults/padding_intrusion.patch"
+command = "make check-rules RULES_STAGE=final GRADE=1200"
+says = "are 0.000 um apart"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/stripe_metal.patch"
+command = "make check-rules RULES_STAGE=final GRADE=1200"
+says = "VSS has M7 metal"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/clock_trunk_layer.patch"
+command = "make check-rules RULES_STAGE=final GRADE=1200"
+says = "clock: trunk"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/pin_edge.patch"
+command = "make check-floorplan GRADE=1200"
+says = "out_sop is not on the east edge"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/clock_insertion.patch"
+command = "make check-clock-tree GRADE=1200"
+says = "insertion delay"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/slvt_share.patch"
+command = "make check-vt GRADE=1200"
+says = "check_vt: FAIL"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/scan_chain_break.patch"
+command = "make scan-sim GRADE=1200"
+says = "chain 7 (985 flops): FAIL"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/reports/scan_chains.rpt", "build/1200/verify/placed.v", "build/1200/verify/placed_functional.v",
+  "build/1200/verify/cells.v", "build/1200/verify/scan_chains.svh",
+]
+
+[[fault]]
+patch = "tests/cases/faults/unreset_credits.patch"
+command = "make reset-x GRADE=1200"
+says = "RESET X FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/handoff_abstract.patch"
+command = "make handoff GRADE=1200"
+says = "of the reserved stripes on M7 is blocked"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/final.gds", "build/1200/flow/final.spef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/handoff_model.patch"
+command = "make handoff GRADE=1200"
+says = "differ by more than 3 ps"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/final.gds", "build/1200/flow/final.spef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/handoff_budgets.patch"
+command = "make handoff GRADE=1200"
+says = "port slacks differ by more than 0.2 ps"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/final.gds", "build/1200/flow/final.spef",
+]
