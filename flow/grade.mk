@@ -14,4 +14,6 @@ else
 CONFIG ?= signoff/tredegar_sre_$(GRADE).toml
 BUILD ?= build/$(GRADE)
 endif
+# Sign-off writes its reports under build/signoff, in a folder named after the configuration.
+SIGNOFF_DIR = build/signoff/$(basename $(notdir $(CONFIG)))
 export GRADE CORE_PERIOD

@@ -16,7 +16,7 @@ ledger:
 # MACRO PATHS
 # Setup at SS and hold at FF, one corner a session, on the sign-off run's extracted parasitics.
 MACRO_PATHS_DB ?= $(FLOW_BUILD)/final.odb
-PARASITICS_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+PARASITICS_DIR ?= $(SIGNOFF_DIR)/parasitics
 SETUP_SPEF ?= $(PARASITICS_DIR)/SS.spef
 HOLD_SPEF ?= $(PARASITICS_DIR)/FF.spef
 MACRO_PATHS_REPORT ?= $(FLOW_BUILD)/reports/macro_paths.txt
@@ -24,7 +24,7 @@ macro_paths_libs_setup = $(SLOW_LIBS)
 macro_paths_libs_hold = $(FAST_LIBS)
 macro_paths_spef_setup = $(SETUP_SPEF)
 macro_paths_spef_hold = $(HOLD_SPEF)
-SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/$(TOP)/timing/func
+SIGNOFF_TIMING_DIR ?= $(SIGNOFF_DIR)/timing/func
 macro_paths_signoff_setup = $(SIGNOFF_TIMING_DIR)/SS/setup.rpt
 macro_paths_signoff_hold = $(SIGNOFF_TIMING_DIR)/FF/hold.rpt
 
