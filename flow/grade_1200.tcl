@@ -3,6 +3,13 @@
 # change is set here, and the values of flow/settings.tcl hold for the rest.
 set core_period 833                      ;# ps
 
+# CLOCK TREE
+# With the full buffer list the tree of this grade's placement came out one level deeper than the 1.1 GHz
+# grade's (eight levels, 300.2 to 317.5 ps when built), and its latest register read 360.0 ps at SS once
+# extracted, over the 350 ps limit (c4). Built from the two strongest buffers alone, the same placement gives
+# 270.6 to 290.4 ps, as the 1.1 GHz grade's tree does with the full list.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # ROUTING
 # Global route reads setup pessimistic against the routed, extracted layout, by 47 ps at 909 ps (r3) and by
 # 101 ps at 833 ps (g1), where one FIFO write-data net took a 465 um detour around the congestion at the FIFO
