@@ -40,7 +40,7 @@ signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim
 	$(MAKE) check-rules RULES_STAGE=final
 	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) ledger macro-paths parasitics-compare unit-picture picture
+	$(MAKE) ledger macro-paths parasitics-compare power-split unit-picture picture
 
 # CI
 # The 1.2 GHz grade builds the same RTL, so its bench, scan and reset simulations would repeat the 1.1 GHz

@@ -1,4 +1,4 @@
-.PHONY: ledger macro-paths parasitics-compare
+.PHONY: ledger macro-paths parasitics-compare power-split
 
 # INSTANCE LEDGER
 # Every instance of a routed database in one class, from its masters, connectivity and the synthesized netlist.
@@ -57,3 +57,10 @@ $(FLOW_BUILD)/reports/spef_compare_%.txt: FORCE
 	exit $$status
 
 parasitics-compare: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/reports/spef_compare_$(corner).txt)
+
+# POWER BY CLASS
+# Sign-off's workload power of each instance, by class and threshold voltage. Sign-off adds the SRAMs' locked
+# powers of the grade to these instances.
+.PHONY: power-split
+power-split:
+	@python3 scripts/power_split.py $(SIGNOFF_DIR)/power/instances.tsv | tee $(FLOW_BUILD)/reports/power_split.txt
