@@ -54,7 +54,7 @@ Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found.
+``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
 
 .. list-table::
    :header-rows: 1

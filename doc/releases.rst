@@ -12,7 +12,7 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Layout
      - What changed
    * - 1.1.2
-     - the commit that records run r5
+     - d65c69c
      - r5
      - release 1.1's, byte for byte
      - hand-off constraints: output budgets take the reference arrival off, and every port's slack is checked against our own constraints
@@ -32,8 +32,12 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - new
      - first release
 
+The lock that sign-off compares the project with holds the limits of each configuration. Releases 1.0 to 1.1.1 were signed off while it held ``signoff/tredegar_sre.limits.toml`` alone. Since the limits of the 1.2 GHz grade (``signoff/tredegar_sre_1200.limits.toml``) joined it, the lock check fails on those commits, which have no copy of that file, so they pass it only with the lock as it stood before. Release 1.1.2 and later hold copies of both.
+
 Release 1.1.2
 -------------
+
+Signed off: run r5 made a fresh clone of commit d65c69c, ran ``make signoff`` with ``signoff run --release`` and gave SIGNOFF PASS with 29 checks and nothing open. All 11 planted faults were caught, every own check passed, and the record check found all 18 figures equal. The lock check was not applicable in the run, because the clone's parent held no lock, and passed when run on the same clone with the lock in place (record r5).
 
 Release 1.1.2 mends the hand-off constraints of release 1.1.1 and keeps its layout. Release 1.1.1's file added the mean register arrival to every port budget, outputs included, so its east outputs were due before any register of the block is clocked, and its output hold budgets were up to 340 ps optimistic (record h2). Outputs now subtract the reference arrival that captures them and inputs add the one that launches them, each corner in a session of its own. A new step of ``make handoff`` times each mode under the written file and under our own constraints and compares every port's slack within 0.2 ps, and the planted fault ``handoff_budgets`` shows it failing. The layout scripts are unchanged, and the layout is release 1.1's byte for byte.
 

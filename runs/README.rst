@@ -186,3 +186,33 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,396 (r4)
      - `h2/record.rst`
+   * - g1
+     - 07f8ea6 and the trial's change (833 ps, route stage's threshold lifted)
+     - final, not signed off: the present RTL and flow at 833 ps; deficit by class
+     - +52.8 (flow; +59.6 at SS alone)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - 9,387
+     - `g1/record.rst`
+   * - r5
+     - d65c69c
+     - release 1.1.2, SIGNOFF PASS with ``--release``
+     - +67.2 (est.)
+     - 0
+     - +7.7 (est.)
+     - 0
+     - 0
+     - 9,396
+     - `r5/record.rst`
+   * - c4
+     - 543f676
+     - 1.2 GHz grade: hand-off, then stopped by the clock tree check (insertion 360.0 ps)
+     - +52.8 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - 9,387
+     - `c4/record.rst`
