@@ -67,7 +67,7 @@ needs = [
 ]
 
 [[fault]]
-patch = "tests/cases/faults/clock_insertion.patch"
+patch = "tests/cases/faults/clock_insertion_1200.patch"
 command = "make check-clock-tree GRADE=1200"
 says = "insertion delay"
 needs = [
