@@ -173,3 +173,48 @@ Cases found in the hand-off views after their release, with the run that showed 
      - medium
      - Outputs subtract the reference arrival that captures them (early at SS for ``-max``, late at FF for ``-min``) and inputs add the one that launches them (late at SS, early at FF), from the reference pin itself rather than the mean, each corner in a session of its own. Release 1.1.2.
      - the port budget check of ``make handoff`` (every port's setup slack at SS and hold slack at FF within 0.2 ps of the mode's own constraints) and the planted fault ``handoff_budgets``
+
+1.2 GHz grade review
+--------------------
+
+The 1.2 GHz grade builds the same RTL at 833 ps with the same flow. Its review looked for what a second grade breaks in the flow and the release, and the trial g1 ran the present RTL and flow at 833 ps before any change. No RTL was changed for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Settings chosen at 909 ps stop a sound attempt at 833 ps. The route stage starts detailed routing only when global route reads at least -18 ps (2% of 909 ps). At 833 ps global route read -64.2 ps, set by one FIFO write-data net that global route detoured to 465 um around the congestion at the FIFO pin edge, and the same layout read +36.5 ps routed and +52.8 ps after the ECO (record g1).
+     - medium
+     - The grade's settings file sets the threshold to -83 ps, a tenth of its period, below the 47 ps (909 ps) and 101 ps (833 ps) by which global route read pessimistic. The ECO margins were read again against g1's figures and kept, each with its reason in the file.
+     - the route stage of every 1.2 GHz run (records g1, c4 and c5, release run r7)
+   * - S2
+     - A grade with rows on ``signoff/pending`` cannot pass with ``--release``, and a release that ran one grade only would leave the other unsigned.
+     - medium
+     - Release 1.2 runs both grades from one clone. A grade with pending rows would run ``make signoff`` without ``--release``, end SIGNOFF OPEN with only its own rows open, and be marked in the README as not signed off. Neither grade has a pending row.
+     - release runs r6 (1.1 GHz) and r7 (1.2 GHz), both with ``--release``
+   * - S3
+     - The lock holds the grade's limits, so the lock check fails for every configuration until the project has an equal copy, and release 1.1.1's commit passes it only with the lock as it stood before.
+     - low
+     - ``signoff/tredegar_sre_1200.limits.toml`` is copied from the lock, and ``signoff/tredegar_sre_1200.toml`` includes it. ``doc/releases.rst`` says which lock each release passes.
+     - the lock check of both configurations, in CI and in every sign-off run
+   * - S4
+     - One flow for two grades must not move the 1.1 GHz layout. The core period now comes from the grade into the functional constraints, and every stage key hashes the grade's settings.
+     - medium
+     - The 1.1 GHz grade's settings file holds its period alone. Its layout rebuilt with the grades in place hashes as release 1.1.1's final DEF.
+     - release run r6, whose final DEF equals release 1.1.1's
+   * - S5
+     - The 1.1 GHz grade's clock tree settings give the 1.2 GHz grade's placement one more level of buffers, and its latest register reads 360.0 ps of insertion at SS, over the 350 ps limit (record c4).
+     - medium
+     - The grade's tree is built from BUFx12 and BUFx16f alone: 272.3 to 334.4 ps (record c5).
+     - the clock tree check of every 1.2 GHz run and its planted fault
+   * - S6
+     - A planted fault written for one grade may stop the other grade's flow before the check it is meant for. The six root buffers of ``clock_insertion`` made the 1.2 GHz route stage stop at -100.2 ps, so the clock tree check never ran and sign-off counted no catch (record c5).
+     - low
+     - The 1.2 GHz configuration plants three root buffers (``clock_insertion_1200``), which reach the check and still take insertion over 350 ps.
+     - the faults check of every 1.2 GHz sign-off run (release run r7)

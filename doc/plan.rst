@@ -388,6 +388,59 @@ Power grid
 
 M1 and M2 rails, M5 straps (which also reach the SRAMs' M4 rails), M6 straps, and M7 straps that are the block's supply pins. The chip's M8 straps are taken to run east to west at 10.8 um per net, and the sign-off feed points are their crossings with the block's M7 straps. Static drop is at most 3% per rail at the typical corner, with 4 mW per 256x128, 3 mW per 64x256 and 2.5 mW for the 2048x39. The chip's grid above adds its own drop, so this block's share is the whole 3% only as long as the chip budget gives it that.
 
+Speed grades
+------------
+
+The block has two speed grades, built from the same RTL, floorplan and flow: the 1.1 GHz grade (909 ps, the default product) and the 1.2 GHz grade (833 ps) for parts that run the DPU faster. Ports, function, the 8-cycle latency, macros, outline and pin order are the same in both, because the MAC corrects its timestamps by a count of cycles. The port budgets stay in picoseconds (360 ps on the west, 450 ps on the east, 1.6 ns on the ring), so the block's share of the cycle shrinks by 76 ps at 1.2 GHz, as do the setup margins. Each grade has a settings file of its own (``flow/grade_1100.tcl``, ``flow/grade_1200.tcl``) with its period and the settings it changes, each with its reason, and its own sign-off configuration and build folder.
+
+Before any change, trial g1 ran the 1.1 GHz grade's RTL and flow at 833 ps through routing and the ECO, with the route stage's stop threshold lifted. The deficit by class at each stage was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placement estimate
+     - Global route, after repair
+     - Routed and after the ECO
+   * - SRAM address and data
+     - 27 ends, -109.4 ps (est.)
+     - 4 ends, -64.2 ps (est.), FIFO write data on a detoured net
+     - none below 0; worst +70.8 ps (est.)
+   * - input ports
+     - 8 ends, -52.2 ps
+     - none
+     - none; ``in_length`` +73.1 ps, ``out_ready`` into the egress clock gate enables +59.6 ps
+   * - realignment shift select
+     - none
+     - none (28 ends at -39.1 ps before repair)
+     - none; +151.5 ps
+   * - reversal unit's macro outputs
+     - none
+     - none
+     - none; +88.5 ps into the reversal unit
+   * - output ports
+     - none
+     - none
+     - none; +59.9 ps
+   * - hold buffers at a path's front
+     - none
+     - 1 end (the FIFO net above)
+     - none; +70.8 ps (est.) on ``in_action`` into the action SRAM's address
+
+No class misses once routed and extracted: setup read +36.5 ps routed and +52.8 ps after the ECO, hold +8.1 ps at FF, and SLVT 8.8% of the logic cells. Synthesis against 833 ps put SLVT cells on the input adders, which took the ``in_length`` path from the expected -6 ps to +73.1 ps. What stopped the trial was a setting. Global route read -64.2 ps, under the 1.1 GHz grade's threshold of -18 ps, because one FIFO write-data net was detoured around the congestion at the FIFO pin edge (421 ps of wire delay on its global route, 46 ps routed).
+
+The grade changes two settings, each in ``flow/grade_1200.tcl`` with its reason:
+
+- The route stage starts detailed routing down to -83 ps at global route, a tenth of the period, since global route read 47 ps (909 ps) and 101 ps (833 ps) pessimistic against the routed layout.
+- The clock tree is built from BUFx12 and BUFx16f alone. With the full buffer list the grade's placement gave the tree one more level than at 1.1 GHz, and the clock tree check read 360.0 ps of insertion at SS, over the 350 ps limit (record c4). With the two strongest buffers it reads 272.3 to 334.4 ps, and global route then reads +21.2 ps, so the threshold no longer binds (record c5).
+
+The ECO margins (60 ps setup, 8 ps hold) are kept. Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
+
+Two weaknesses that g1 found stay as they are, because the grade closes without changing them and either change would move the 1.1 GHz layout:
+
+- Setup and slew repair may use the hold buffers (HB cells) as plain buffers, since the flow frees them before every repair. In g1, 961 of the 3,686 HB cells were such buffers, at 80 to 130 ps each, and 41 of the 89 ends that missed at global route before repair carried them.
+- ``out_ready`` reaches the egress clock gates' enables through seven cells, and those gates sit high in the tree (clock at 144 ps against the registers' mean of 325 ps), so this path sets the input ports' margin (+59.6 ps in g1).
+
 Instance ledger
 ---------------
 

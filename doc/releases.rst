@@ -11,6 +11,11 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Release run
      - Layout
      - What changed
+   * - 1.2
+     - the commit that r6 and r7 clone
+     - r6 (1.1 GHz), r7 (1.2 GHz)
+     - 1.1 GHz: release 1.1's, byte for byte; 1.2 GHz: new
+     - the 1.2 GHz speed grade beside the 1.1 GHz grade, from the same RTL and flow
    * - 1.1.2
      - d65c69c
      - r5
@@ -31,6 +36,11 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - r1
      - new
      - first release
+
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.2 GHz speed grade (``tredegar_sre_1200``, 833 ps) beside the 1.1 GHz grade, which stays the default product. Both are built from the same RTL, floorplan and flow, each with its own settings file, sign-off configuration and build folder. The 1.2 GHz grade changes two settings, the route stage's threshold at global route and the clock tree's buffer list, for the reasons that ``doc/plan.rst`` gives (records g1, c4 and c5). No RTL changed, and the 1.1 GHz grade's layout is release 1.1.1's byte for byte. Release runs r6 and r7 sign off the two grades from one clone of the release commit.
 
 The lock that sign-off compares the project with holds the limits of each configuration. Releases 1.0 to 1.1.1 were signed off while it held ``signoff/tredegar_sre.limits.toml`` alone. Since the limits of the 1.2 GHz grade (``signoff/tredegar_sre_1200.limits.toml``) joined it, the lock check fails on those commits, which have no copy of that file, so they pass it only with the lock as it stood before. Release 1.1.2 and later hold copies of both.
 

@@ -216,3 +216,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,387
      - `c4/record.rst`
+   * - c5
+     - 33ea5be
+     - 1.2 GHz grade, sign-off with ``--record``: every check passed but one planted fault
+     - +54.2
+     - 0
+     - +7.4 (est.)
+     - 0
+     - 0
+     - 9,430
+     - `c5/record.rst`
