@@ -434,7 +434,13 @@ The grade changes two settings, each in ``flow/grade_1200.tcl`` with its reason:
 - The route stage starts detailed routing down to -83 ps at global route, a tenth of the period, since global route read 47 ps (909 ps) and 101 ps (833 ps) pessimistic against the routed layout.
 - The clock tree is built from BUFx12 and BUFx16f alone. With the full buffer list the grade's placement gave the tree one more level than at 1.1 GHz, and the clock tree check read 360.0 ps of insertion at SS, over the 350 ps limit (record c4). With the two strongest buffers it reads 272.3 to 334.4 ps, and global route then reads +21.2 ps, so the threshold no longer binds (record c5).
 
-The ECO margins (60 ps setup, 8 ps hold) are kept. Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
+The other settings of the flow were read again against the measured figures at 833 ps and kept:
+
+- the ECO's margins of 60 ps for setup and 8 ps for hold, which g1's ECO reached or nearly (+52.8 ps and +8.1 ps, from +36.5 ps and -19.6 ps routed);
+- no setup margin at the clock tree stage, which read +1.3 ps in g1 on a layout that then closed after routing;
+- the route stage's margins of 5 ps setup and 2 ps hold, under which neither g1 nor c5 left a miss after routing;
+- the SRAM clock lead of 5 ps and its 10 ps limit, with which the port register window reads 22.9 ps at SS (c5), within its 30 ps;
+- the tree's skew limit of 30 ps, which is the port register window, a limit of both grades. Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
 
 Two weaknesses that g1 found stay as they are, because the grade closes without changing them and either change would move the 1.1 GHz layout:
 

@@ -12,7 +12,7 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Layout
      - What changed
    * - 1.2
-     - the commit that r6 and r7 clone
+     - b7977c6
      - r6 (1.1 GHz), r7 (1.2 GHz)
      - 1.1 GHz: release 1.1's, byte for byte; 1.2 GHz: new
      - the 1.2 GHz speed grade beside the 1.1 GHz grade, from the same RTL and flow
@@ -39,6 +39,8 @@ Each release is signed off by a release run: a fresh clone of the release commit
 
 Release 1.2
 -----------
+
+Signed off for both grades: runs r6 (1.1 GHz) and r7 (1.2 GHz) made one fresh clone of commit b7977c6 and ran ``make signoff`` with ``signoff run --release`` for each grade, and both gave SIGNOFF PASS with 30 checks and nothing open. The lock check passed with both grades' limits, every planted fault was caught (11 of 11 in each), and the record check found every figure equal to ``runs/signoff.csv``. The 1.2 GHz grade's rows in that file come from record run c5. Run r7's first sign-off was killed by the kernel for memory while r6 and a CI run shared the machine, and ``make signoff`` was started again in the same clone and build (record r7).
 
 Release 1.2 adds the 1.2 GHz speed grade (``tredegar_sre_1200``, 833 ps) beside the 1.1 GHz grade, which stays the default product. Both are built from the same RTL, floorplan and flow, each with its own settings file, sign-off configuration and build folder. The 1.2 GHz grade changes two settings, the route stage's threshold at global route and the clock tree's buffer list, for the reasons that ``doc/plan.rst`` gives (records g1, c4 and c5). No RTL changed, and the 1.1 GHz grade's layout is release 1.1.1's byte for byte. Release runs r6 and r7 sign off the two grades from one clone of the release commit.
 

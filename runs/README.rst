@@ -226,3 +226,23 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,430
      - `c5/record.rst`
+   * - r6
+     - b7977c6
+     - release 1.2, 1.1 GHz grade, SIGNOFF PASS with ``--release``
+     - +67.2 (est.)
+     - 0
+     - +7.7 (est.)
+     - 0
+     - 0
+     - 9,396
+     - `r6/record.rst`
+   * - r7
+     - b7977c6
+     - release 1.2, 1.2 GHz grade, SIGNOFF PASS with ``--release``
+     - +54.2
+     - 0
+     - +7.4 (est.)
+     - 0
+     - 0
+     - 9,430
+     - `r7/record.rst`
