@@ -13,7 +13,7 @@ Sign-off
 
 SIGNOFF PASS with ``--release``: 29 checks passed, with lock, frozen, antenna, rebuilt and levels not applicable, and nothing open (``signoff_verdicts.txt``). The record check passed 18 of 18 items against ``runs/signoff.csv``, and the planted faults were caught 11 of 11, the new ``handoff_budgets`` among them.
 
-The lock check was not applicable in this run, because the clone's parent folder held no lock to compare with. It was run on the same clone once the lock had been put beside it: ``signoff run signoff/tredegar_sre.toml --only lock`` passed 3 of 3 items. The release runs of release 1.2 have the lock in place.
+The lock check was not applicable in this run, because the clone's parent folder held no lock to compare with. Its line, which names that folder, is left out of ``signoff_verdicts.txt``. It was run on the same clone once the lock had been put beside it: ``signoff run signoff/tredegar_sre.toml --only lock`` passed 3 of 3 items. The release runs of release 1.2 have the lock in place.
 
 Own checks
 ----------
