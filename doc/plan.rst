@@ -440,7 +440,9 @@ The other settings of the flow were read again against the measured figures at 8
 - no setup margin at the clock tree stage, which read +1.3 ps in g1 on a layout that then closed after routing;
 - the route stage's margins of 5 ps setup and 2 ps hold, under which neither g1 nor c5 left a miss after routing;
 - the SRAM clock lead of 5 ps and its 10 ps limit, with which the port register window reads 22.9 ps at SS (c5), within its 30 ps;
-- the tree's skew limit of 30 ps, which is the port register window, a limit of both grades. Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
+- the tree's skew limit of 30 ps, which is the port register window, a limit of both grades.
+
+Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
 
 Two weaknesses that g1 found stay as they are, because the grade closes without changing them and either change would move the 1.1 GHz layout:
 
