@@ -17,3 +17,11 @@ proc hook_route_markers {report} {
 proc hook_repair_options {} {
   return {-hold_missed_only}
 }
+
+# SIGN-OFF TIMING
+# The router's timer takes inputs of one gate that carry the same signal as switching together, and sign-off's
+# timer does not (12.9 ps on one net of the 1.1 GHz grade's worst path at SS). Reports that are compared with
+# sign-off's turn this off.
+proc hook_signoff_timing {} {
+  set_joint_inputs 0
+}
