@@ -20,10 +20,29 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM models have a typical view only, so their delays get twice the usual variation.
+# The SRAM models have a typical view only, so their delays get twice the usual variation. At SS their late
+# delays and setup checks also take the slow-corner scale of the kit's SRAM-threshold cells (1.623, from
+# scripts/sram_scales.py), and at FF their early delays the fast-corner scale (0.674), each with the usual 5% on
+# top. Checks keep their typical values at FF, since a smaller hold requirement cannot be relied on without a
+# fast model. The corner comes from sign-off (SIGNOFF_CORNER) or from the flow (TIMING_CORNER). A session that
+# names none, as the layout stages and the hand-off constraints do, takes both scales.
 set sram_cells [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_256x128}]
+set sram_corners {SS FF}
+foreach name {SIGNOFF_CORNER TIMING_CORNER} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set sram_corners $::env($name)
+    break
+  }
+}
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+if {"SS" in $sram_corners} {
+  set_timing_derate -late [expr {1.05 * 1.623}] -cell_delay $sram_cells
+  set_timing_derate -late 1.623 -cell_check $sram_cells
+}
+if {"FF" in $sram_corners} {
+  set_timing_derate -early [expr {0.95 * 0.674}] -cell_delay $sram_cells
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
