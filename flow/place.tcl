@@ -12,6 +12,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -keep_resize_below_overflow $place_keep_repair -density $place_density \
   -random_seed $place_seed
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 # Case analysis holds scan_en, and the repair leaves such a net with all its loads, so the case is lifted while

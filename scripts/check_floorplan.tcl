@@ -401,8 +401,14 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" && ![dict exists $chained [$inst getName]]} {
-    fault "scan: scan flop [$inst getName] is on no chain"
+  set spare [string match $spare_pattern [$inst getName]]
+  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    # Spare flops stay off the chains, with scan input and enable tied low.
+    if {!$spare && ![dict exists $chained [$inst getName]]} {
+      fault "scan: scan flop [$inst getName] is on no chain"
+    } elseif {$spare && [dict exists $chained [$inst getName]]} {
+      fault "scan: spare flop [$inst getName] is on chain"
+    }
   }
 }
 

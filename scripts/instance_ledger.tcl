@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow cell_classes.tcl]
 
 foreach file [list $env(LEDGER_DB) $env(LEDGER_NETLIST)] {
@@ -248,6 +249,9 @@ set class_order {
   input_buffer      "input port buffers"
   output_buffer     "output port buffers"
 }
+set spare_order {
+  spare             "spare cells"
+}
 set physical_order {
   macro             "SRAM macros"
   tap               "taps"
@@ -256,13 +260,19 @@ set physical_order {
   decap             "decaps"
 }
 set count {}
-foreach {class label} [concat $class_order $physical_order] {
+foreach {class label} [concat $class_order $spare_order $physical_order] {
   dict set count $class 0
 }
 set unclassified {}
 set hold_through_logic 0
 
 foreach inst [$block getInsts] {
+  # Spare kits, their tie cells included, are matched by name ahead of every other class and kept out of the
+  # logic instances.
+  if {[string match $spare_pattern [$inst getName]]} {
+    dict incr count spare
+    continue
+  }
   set kind [kind $inst]
   set class ""
   switch $kind {
@@ -331,6 +341,7 @@ set logic_total 0
 foreach {class label} $class_order {
   incr logic_total [dict get $count $class]
 }
+set spare_total [dict get $count spare]
 set physical_total 0
 foreach {class label} $physical_order {
   incr physical_total [dict get $count $class]
@@ -338,8 +349,9 @@ foreach {class label} $physical_order {
 if {[llength $unclassified]} {
   fault "[llength $unclassified] instances are unclassified, for example: [join [lrange $unclassified 0 4] {, }]"
 }
-if {$logic_total + $physical_total != $total} {
-  fault "classes add up to [expr {$logic_total + $physical_total}], the database holds $total instances"
+set classified [expr {$logic_total + $spare_total + $physical_total}]
+if {$classified != $total} {
+  fault "classes add up to $classified, the database holds $total instances"
 }
 
 # TABLE
@@ -354,6 +366,9 @@ foreach {class label} $class_order {
   lappend rows [list $label [dict get $count $class] [share [dict get $count $class]]]
 }
 lappend rows [list "logic instances" $logic_total [share $logic_total]]
+foreach {class label} $spare_order {
+  lappend rows [list $label [dict get $count $class] [share [dict get $count $class]]]
+}
 foreach {class label} $physical_order {
   lappend rows [list $label [dict get $count $class] "-"]
 }
@@ -388,4 +403,5 @@ if {[llength $faults]} {
   }
   exit 1
 }
-puts "PASS: $total instances in [expr {[llength $class_order] / 2 + [llength $physical_order] / 2}] classes, $logic_total logic instances"
+puts "PASS: $total instances in [expr {([llength $class_order] + [llength $spare_order] + [llength $physical_order]) / 2}] classes,\
+  $logic_total logic instances, $spare_total spare cells"
