@@ -15,6 +15,9 @@ help:
 	@echo "make signoff     every stage to GDS, then the whole sign-off run and own checks"
 	@echo "make handoff     the views for chip integration from the final layout into $(FLOW_BUILD)/handoff"
 	@echo "make ledger      every instance of the final layout in one class, as a table"
+	@echo "make check-spares  the spare cell kits of a stage (SPARES_STAGE, default placed): count, tie-off, padding, reach"
+	@echo "make base        the ECO base (final database and DEF) of a grade, judged against flow/base_GRADE.sha256"
+	@echo "make sram-margin the SRAM paths' setup at SS and hold at FF under the kit's corner scales"
 	@echo "make macro-paths the worst setup (SS) and hold (FF) paths and how many touch an SRAM pin"
 	@echo "make parasitics-compare  the hand-off SPEF of each corner against the sign-off run's, net by net"
 	@echo "make unit-picture  the README's picture of the final layout, cells coloured by unit"
@@ -36,8 +39,9 @@ check-vt: place
 # The layout and the own checks first, then the sign-off run itself on the routed database.
 # SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The ledger, the macro path
 # report and the comparison of the hand-off parasitics read the sign-off run's parasitics, so they come after it.
-signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x
+signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x base
 	$(MAKE) check-rules RULES_STAGE=final
+	$(MAKE) check-spares SPARES_STAGE=final
 	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) ledger macro-paths parasitics-compare power-split unit-picture picture
@@ -45,10 +49,10 @@ signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim
 # CI
 # The 1.2 GHz grade builds the same RTL, so its bench, scan and reset simulations would repeat the 1.1 GHz
 # grade's. Its own configuration, layout through placement, checks, equivalence and early sign-off run.
-ci: bench place check-floorplan check-rules check-vt equiv scan-sim reset-x signoff-early
+ci: bench place check-floorplan check-rules check-spares check-vt equiv scan-sim reset-x signoff-early
 	$(MAKE) ci-grade GRADE=1200
 
-ci-grade: place check-floorplan check-rules check-vt equiv signoff-early
+ci-grade: place check-floorplan check-rules check-spares check-vt equiv signoff-early
 	$(SIGNOFF) run $(CONFIG) --only lock,design --out $(BUILD)/signoff/ci_design
 
 # PICTURES

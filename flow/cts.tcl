@@ -165,12 +165,169 @@ foreach entry $sram_buffers {
   puts [format "%s: from %s, %.1f um away, arrival at SS %.1f ps" [[$iterm getInst] getName] [$feed_net getName] \
     [ord::dbu_to_microns $distance] $arrival]
 }
+
+# PORT REGISTERS
+# Registers that the west and east ports reach through logic alone, or that drive them, must stay within the
+# port register window of their mean arrival. One that the tree leaves too far from the mean, by the placement
+# estimate at SS, moves to the nearby leaf net of the same clock gate, or of no gate, whose arrival at its clock
+# pin comes nearest the mean. The target is half the window, because extraction moves single arrivals by up to
+# about 15 ps.
+set registers {}
+foreach cell [all_registers -edge_triggered -clock core_clk -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+foreach iterm $sram_pins {
+  dict set registers [[$iterm getInst] getName] 1
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match in_* [$bterm getName]] && ![string match out_* [$bterm getName]]} {
+    continue
+  }
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set queue [list [$bterm getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $registers [$inst getName]]} {
+        dict set port_registers [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+}
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [is_leaf_pin $iterm] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# The net at the top of a net's branch: the clock port's own net or a clock gate's output.
+proc branch_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return $net
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inputs [lmap input [[$iterm getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return $net
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $net
+}
+
+# Within the tree of a clock gate every net is a candidate, the gate's own output included. Within the ungated
+# tree only leaf nets are, so that no register hangs on a trunk.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set root [branch_root $net]
+  set leaf [expr {[llength [$root getBTerms]] == 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_leaf_pin $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    dict lappend leaf_nets [$root getName] $net
+  }
+}
+
+estimate_parasitics -placement
+set port_pins {}
+foreach inst [dict values $port_registers] {
+  set iterm [clock_iterm $inst]
+  if {$iterm ne "NULL"} {
+    lappend port_pins $iterm
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[lmap iterm $port_pins {clock_arrival $iterm}]] / [llength $port_pins]}]
+puts [format "%d port registers, mean clock arrival at SS %.1f ps" [llength $port_pins] $port_mean]
+foreach iterm $port_pins {
+  set arrival [clock_arrival $iterm]
+  set inst [$iterm getInst]
+  set root [[branch_root [$iterm getNet]] getName]
+  if {abs($arrival - $port_mean) <= $port_register_target || [[$inst getMaster] isBlock] ||
+      ![dict exists $leaf_nets $root]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set nearest {}
+  foreach net [dict get $leaf_nets $root] {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_box [[$driver getInst] getBBox]
+        lappend nearest [list $net [expr {abs([$driver_box xCenter] - [$box xCenter]) + \
+          abs([$driver_box yCenter] - [$box yCenter])}]]
+      }
+    }
+  }
+  set nearest [lrange [lsort -integer -index 1 $nearest] 0 [expr {$port_register_candidates - 1}]]
+  set original [$iterm getNet]
+  set best [list $original $arrival]
+  foreach candidate $nearest {
+    set net [lindex $candidate 0]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set value [clock_arrival $iterm]
+    if {abs($value - $port_mean) < abs([lindex $best 1] - $port_mean)} {
+      set best [list $net $value]
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "%s: %.1f ps, moved from %s to %s at %.1f ps" [$inst getName] $arrival [$original getName] \
+    [[lindex $best 0] getName] [lindex $best 1]]
+
+  # A leaf buffer left with no load goes, with its net.
+  if {[llength [$original getITerms]] == 1 && ![llength [$original getBTerms]]} {
+    set driver [[lindex [$original getITerms] 0] getInst]
+    puts "[$driver getName] and [$original getName] removed, with no load left"
+    dict set leaf_nets $root [lsearch -all -inline -not -exact [dict get $leaf_nets $root] $original]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $original
+    estimate_parasitics -placement
+  }
+}
+
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
-# The kit's bar on its smallest cells also takes the hold buffers, which pad a path in one cell where plain
-# buffers take three. Scan chain hops and the SRAM inputs need most of them.
-unset_dont_use $hold_buffers
-repair_timing -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin {*}[run_hook repair_options]
+# Hold buffers pad a path in one cell where plain buffers take three. Scan chain hops and the SRAM inputs need
+# most of them.
+repair_setup_and_hold $cts_setup_margin $cts_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

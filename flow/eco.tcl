@@ -4,14 +4,13 @@ source [file join [file dirname [info script]] rules.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
 
 # One repair round on the routed layout: the cells of the round are placed among the fixed ones, and the
-# router reroutes only the nets whose pins changed or moved.
-proc repair_round {args} {
+# router reroutes only the nets whose pins changed or moved. An empty setup margin repairs hold alone.
+proc repair_round {setup_margin hold_margin} {
   remove_fillers
-  unset_dont_use $::hold_buffers
   run_hook clock_trunk_layers [clock_trunk_nets] $::clock_layers
   set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
   global_route -start_incremental
-  repair_timing {*}$args {*}[run_hook repair_options]
+  repair_setup_and_hold $setup_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   lassign [split $::signal_layers -] bottom top
@@ -31,7 +30,7 @@ read_extracted_parasitics [string map {.odb.tmp .spef} $env(STAGE_DB)]
 set functional_before [slacks]
 set rounds {}
 if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
-  repair_round -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  repair_round $eco_setup_margin $eco_hold_margin
   lappend rounds functional
 }
 set functional_after [slacks]
@@ -43,7 +42,7 @@ read_sdc $env(SCAN_SDC)
 unset_case_analysis [get_ports scan_en]
 set shift_before [worst_slack -min]
 if {$shift_before < $eco_hold_margin} {
-  repair_round -hold -hold_margin $eco_hold_margin
+  repair_round "" $eco_hold_margin
   lappend rounds scan_shift
 }
 set shift_after [worst_slack -min]

@@ -32,8 +32,10 @@ SCAN_SDC ?= constraints/scan_shift.sdc
 export FUNC_SDC SCAN_SDC
 
 # Flops without a scan twin are barred, and synthesis uses no scan flop, since the layout swaps them in. The
-# kit's own bar on its smallest cells stays.
-PNR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+# kit's own bar on its smallest cells stays. The clock gates of the DC series need 1.6 to 1.8 times the enable
+# setup time of the plain ones at the same slews (91 against 52 ps on the 1.2 GHz grade's out_ready path), and
+# an enable from a port has little time to spare, so they are barred too.
+PNR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC*
 DONT_USE ?= $(PNR_DONT_USE) SDF*
 export PNR_DONT_USE
 
@@ -95,7 +97,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.key
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # PLACEMENT
-PLACE_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl rules.tcl cell_classes.tcl place.tcl scan_stitch.tcl report.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl rules.tcl cell_classes.tcl place.tcl scan_stitch.tcl spares.tcl report.tcl)
 PLACE_KEY_FILES = $(FLOW_BUILD)/floorplan.odb $(FUNC_SDC) $(PLACE_SCRIPTS)
 $(FLOW_BUILD)/placed.key: $(FLOW_BUILD)/floorplan.odb FORCE
 	$(call stage_key,$(PLACE_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
@@ -161,6 +163,28 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
 
 finish: $(FLOW_BUILD)/final.odb
 
+# ECO BASE
+# A metal-only ECO of this release starts from the final database, and sign-off's frozen check from the final
+# DEF. Both are kept under names of their own and judged against the hashes that flow/base_GRADE.sha256 holds for
+# the release, which make base-record writes. A rebuild at the same commit and thread count must give both.
+BASE_DIR = $(FLOW_BUILD)/base
+BASE_NAME = $(TOP)_$(GRADE)_base
+BASE_HASHES = flow/base_$(GRADE).sha256
+.PHONY: base base-record
+base: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(BASE_DIR)
+	@cp $(FLOW_BUILD)/final.odb $(BASE_DIR)/$(BASE_NAME).odb
+	@cp $(FLOW_BUILD)/final.def $(BASE_DIR)/$(BASE_NAME).def
+	@echo ECO base of grade $(GRADE) in $(BASE_DIR)
+	@test -f $(BASE_HASHES) || { echo "FAIL: $(BASE_HASHES) is missing"; exit 1; }
+	@cd $(BASE_DIR) && sha256sum --check --strict $(CURDIR)/$(BASE_HASHES) || \
+	  { echo "FAIL: the ECO base differs from $(BASE_HASHES)"; exit 1; }
+
+base-record: $(FLOW_BUILD)/final.odb
+	@{ echo "# ECO base of grade $(GRADE), written by make base-record at THREADS=$(THREADS)"; \
+	  cd $(FLOW_BUILD) && sha256sum final.odb final.def | sed 's/final\./$(BASE_NAME)./'; } > $(BASE_HASHES)
+	@cat $(BASE_HASHES)
+
 # HAND-OFF VIEWS
 # The parasitics of every corner are the final stage's extraction (flow/parasitics.tcl), since the kit has one
 # set of rules. The timing models are written one corner a session, because with several corners loaded the
@@ -176,6 +200,11 @@ HANDOFF_MODEL_TOLERANCE ?= 3.0
 handoff_libs_ss = $(SLOW_LIBS)
 handoff_libs_tt = $(call corner_libs,TT) $(MACRO_LIBS)
 handoff_libs_ff = $(FAST_LIBS)
+# The timing models take the SRAM scales of their own corner. The written constraints keep both, as the layout
+# stages do, so that the chip times either corner with them.
+HANDOFF_CORNER_ss = SS
+HANDOFF_CORNER_tt = TT
+HANDOFF_CORNER_ff = FF
 handoff_sdc_func = $(FUNC_SDC)
 handoff_sdc_scan_shift = $(SCAN_SDC)
 HANDOFF_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl parasitics.tcl pin_order.tcl handoff.tcl) $(GRADE_SETTINGS)
@@ -207,7 +236,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spe
   $(HANDOFF_SCRIPTS) scripts/compare_model.py
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo timing model of $(TOP) at $*
-	@HANDOFF_VIEW=timing DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LIBS="$(handoff_libs_$*)" \
+	@HANDOFF_VIEW=timing DATABASE=$(FLOW_BUILD)/final.odb HANDOFF_LIBS="$(handoff_libs_$*)" TIMING_CORNER=$(HANDOFF_CORNER_$*) \
 	HANDOFF_SDC=$(FLOW_BUILD)/handoff_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
 	HANDOFF_LIB=$@.tmp HANDOFF_LIB_NAME=$(TOP)_$* HANDOFF_FLAT=$(FLOW_BUILD)/reports/handoff_$*_flat.tsv \
 	$(PNR_RUN) flow/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
@@ -282,7 +311,7 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # CHECKS
-.PHONY: check-floorplan check-rules check-clock-tree
+.PHONY: check-floorplan check-rules check-spares check-clock-tree
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	@echo floorplan and scan check
 	@FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def PLACED_DEF=$(FLOW_BUILD)/placed.def \
@@ -295,6 +324,17 @@ check-rules: $(FLOW_BUILD)/$(RULES_STAGE).odb
 	@echo manufacturability rule check on $(RULES_STAGE).def
 	@RULES_DEF=$(FLOW_BUILD)/$(RULES_STAGE).def $(PNR_RUN) scripts/check_rules.tcl > $(FLOW_BUILD)/logs/check_rules.log 2>&1; \
 	status=$$?; sed -n '/^padding\|^stripes\|^clock trunks\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_rules.log; exit $$status
+
+# SPARE_KITS gives the expected number of kits, which is otherwise spare_kits in flow/settings.tcl. SPARES_DEF
+# points the check at another layout.
+SPARES_STAGE ?= placed
+SPARES_DEF ?= $(FLOW_BUILD)/$(SPARES_STAGE).def
+check-spares: $(FLOW_BUILD)/$(SPARES_STAGE).odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo spare cell check on $(SPARES_DEF)
+	@SPARES_DEF=$(SPARES_DEF) $(PNR_RUN) scripts/check_spares.tcl > $(FLOW_BUILD)/logs/check_spares.log 2>&1; \
+	status=$$?; sed -n '/^kits\|^master\|^tie-off\|^padding\|^distance\|^region\|^PASS\|^FAIL\|^Error\|^  /p' \
+	  $(FLOW_BUILD)/logs/check_spares.log; grep -q '^PASS' $(FLOW_BUILD)/logs/check_spares.log || status=1; exit $$status
 
 CLOCK_STAGE ?= final
 check-clock-tree: $(FLOW_BUILD)/$(CLOCK_STAGE).odb

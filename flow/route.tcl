@@ -17,10 +17,9 @@ report_tns
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
-unset_dont_use $hold_buffers
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin {*}[run_hook repair_options]
+repair_setup_and_hold $route_setup_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -64,6 +64,31 @@ set place_seed 1
 set place_keep_repair 0                  ;# overflow below which timing-driven placement keeps its buffers
 set timing_paths_per_unit 5
 
+# SPARE CELLS
+# Kits for metal-only changes of the control logic, sized and placed in the design plan's spare cell section.
+# Roles and masters of one kit, besides its tie cell. The flops are the registers' own scan flop.
+set spare_kit {
+  flop0 SDFHx1_ASAP7_75t_L
+  flop1 SDFHx1_ASAP7_75t_L
+  inv0  INVx1_ASAP7_75t_L
+  inv1  INVx1_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  and2  AND2x2_ASAP7_75t_L
+  or2   OR2x2_ASAP7_75t_L
+  ao22  AO22x1_ASAP7_75t_L
+  oa21  OA21x2_ASAP7_75t_L
+  xor2  XOR2x1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_pattern spare_k*               ;# every spare instance and tie net
+set spare_clock_pin CLK
+set spare_pitch 36.0                     ;# um, kit grid over the core
+set spare_kits 61                        ;# kits that the grids give on this floorplan
+set spare_dense_regions {ingress action_table control egress}
+set spare_reach 30.0                     ;# um, most that a logic cell may lie from its nearest kit
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -72,12 +97,17 @@ set sram_clock_lead 5                    ;# ps at SS, SRAM clock pins ahead of t
 set sram_clock_lead_limit 10             ;# ps at SS, the most that a pin may lead by the estimate
 set sram_clock_candidates 12             ;# nearest feed nets tried for each SRAM
 set clock_max_skew 30                    ;# ps, the port register window
+set port_register_target 15              ;# ps at SS, by the estimate, from the port registers' mean
+set port_register_candidates 8           ;# nearest ungated leaf nets tried for each port register
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts_setup_margin 0                   ;# ps, the placement estimate reads setup some 30 ps short
 set cts_hold_margin 2                    ;# ps
 
 # ROUTING
-set route_adjustment 0.25                ;# share of each layer's tracks kept back at global route
+# A quarter of the tracks kept back left 2,637 gcell edges over the adjusted capacity at the FIFO's odd channel,
+# all with free tracks. The incremental route after repair then detoured a FIFO read-data net (563 ps on one gate)
+# and read -188.1 ps on a layout that reads +43.1 ps with a fifth kept back and 246 such edges (record c7).
+set route_adjustment 0.20                ;# share of each layer's tracks kept back at global route
 set route_setup_margin 5                 ;# ps
 set route_hold_margin 2                  ;# ps
 set route_least_wns -18                  ;# ps, 2% of the period, to start detailed routing

@@ -51,3 +51,22 @@ proc read_extracted_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# SETUP AND HOLD REPAIR
+# Slew and setup are repaired with the hold buffers barred, as the kit leaves them, so that no HB cell serves as
+# a plain buffer, and hold with them freed. The router's setup repair also mends the hold misses that it finds and
+# takes its own moves back when hold ends worse, which plain buffers alone could not prevent (record c7), so hold
+# is repaired once ahead of setup too. An empty setup margin skips setup.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  unset_dont_use $::hold_buffers
+  repair_timing -hold -setup_margin [expr {$setup_margin eq "" ? 0 : $setup_margin}] -hold_margin $hold_margin \
+    {*}[run_hook repair_options]
+  set_dont_use $::hold_buffers
+  if {$setup_margin eq ""} {
+    return
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $::hold_buffers
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[run_hook repair_options]
+  set_dont_use $::hold_buffers
+}

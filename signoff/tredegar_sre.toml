@@ -101,6 +101,28 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/spare_kit.patch"
+command = "make check-spares"
+says = "spare_k005 is incomplete"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/base_hash.patch"
+command = "make base"
+says = "the ECO base differs from flow/base_1100.sha256"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/final.gds",
+]
+
+[[fault]]
 patch = "tests/cases/faults/unreset_credits.patch"
 command = "make reset-x"
 says = "RESET X FAIL"

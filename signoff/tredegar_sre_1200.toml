@@ -101,6 +101,28 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/spare_kit.patch"
+command = "make check-spares GRADE=1200"
+says = "spare_k005 is incomplete"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/base_hash.patch"
+command = "make base GRADE=1200"
+says = "the ECO base differs from flow/base_1200.sha256"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/final.gds",
+]
+
+[[fault]]
 patch = "tests/cases/faults/unreset_credits.patch"
 command = "make reset-x GRADE=1200"
 says = "RESET X FAIL"
