@@ -1,6 +1,8 @@
 # CLOCK NET CLASSES
 # A leaf net reaches a register or SRAM pin. Every other clock net is part of a trunk, the nets into clock
-# gates included, and routes on the clock layers.
+# gates included, and routes on the clock layers. A net that feeds a further level of the tree is held to the
+# clock layers too where registers also hang on it, as a clock gate's output can after the tree stage moves a
+# port register onto it.
 
 proc is_leaf_pin {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -17,13 +19,17 @@ proc clock_trunk_nets {} {
       continue
     }
     set leaf 0
+    set feeds 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_leaf_pin $iterm]} {
-        set leaf 1
-        break
+      if {[$iterm isInputSignal]} {
+        if {[is_leaf_pin $iterm]} {
+          set leaf 1
+        } else {
+          set feeds 1
+        }
       }
     }
-    if {!$leaf} {
+    if {!$leaf || $feeds} {
       lappend trunks $net
     }
   }
