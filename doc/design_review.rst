@@ -188,33 +188,86 @@ The 1.2 GHz grade builds the same RTL at 833 ps with the same flow. Its review l
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - F1
      - Settings chosen at 909 ps stop a sound attempt at 833 ps. The route stage starts detailed routing only when global route reads at least -18 ps (2% of 909 ps). At 833 ps global route read -64.2 ps, set by one FIFO write-data net that global route detoured to 465 um around the congestion at the FIFO pin edge, and the same layout read +36.5 ps routed and +52.8 ps after the ECO (record g1).
      - medium
      - The grade's settings file sets the threshold to -83 ps, a tenth of its period, below the 47 ps (909 ps) and 101 ps (833 ps) by which global route read pessimistic. The ECO margins were read again against g1's figures and kept, each with its reason in the file.
      - the route stage of every 1.2 GHz run (records g1, c4 and c5, release run r7)
-   * - S2
+   * - F2
      - A grade with rows on ``signoff/pending`` cannot pass with ``--release``, and a release that ran one grade only would leave the other unsigned.
      - medium
      - Release 1.2 runs both grades from one clone. A grade with pending rows would run ``make signoff`` without ``--release``, end SIGNOFF OPEN with only its own rows open, and be marked in the README as not signed off. Neither grade has a pending row.
      - release runs r6 (1.1 GHz) and r7 (1.2 GHz), both with ``--release``
-   * - S3
+   * - F3
      - The lock holds the grade's limits, so the lock check fails for every configuration until the project has an equal copy, and release 1.1.1's commit passes it only with the lock as it stood before.
      - low
      - ``signoff/tredegar_sre_1200.limits.toml`` is copied from the lock, and ``signoff/tredegar_sre_1200.toml`` includes it. ``doc/releases.rst`` says which lock each release passes.
      - the lock check of both configurations, in CI and in every sign-off run
-   * - S4
+   * - F4
      - One flow for two grades must not move the 1.1 GHz layout. The core period now comes from the grade into the functional constraints, and every stage key hashes the grade's settings.
      - medium
      - The 1.1 GHz grade's settings file holds its period alone. Its layout rebuilt with the grades in place hashes as release 1.1.1's final DEF.
      - release run r6, whose final DEF equals release 1.1.1's
-   * - S5
+   * - F5
      - The 1.1 GHz grade's clock tree settings give the 1.2 GHz grade's placement one more level of buffers, and its latest register reads 360.0 ps of insertion at SS, over the 350 ps limit (record c4).
      - medium
      - The grade's tree is built from BUFx12 and BUFx16f alone: 272.3 to 334.4 ps (record c5).
      - the clock tree check of every 1.2 GHz run and its planted fault
-   * - S6
+   * - F6
      - A planted fault written for one grade may stop the other grade's flow before the check it is meant for. The six root buffers of ``clock_insertion`` made the 1.2 GHz route stage stop at -100.2 ps, so the clock tree check never ran and sign-off counted no catch (record c5).
      - low
      - The 1.2 GHz configuration plants three root buffers (``clock_insertion_1200``), which reach the check and still take insertion over 350 ps.
      - the faults check of every 1.2 GHz sign-off run (release run r7)
+
+Release 1.3 review
+------------------
+
+Release 1.3 is the tape-out base of both grades: spare cells for metal-only changes, the SRAMs' corner scales in
+the constraints, the order of hold and setup repair, and the path from ``out_ready`` into the egress clock gates.
+Its review looked for what these break in the flow, in sign-off's checks and in a later ECO. The rows name the
+test or run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An SRAM scale at FF that eased a check would hide hold misses into the SRAMs: a scale of 0.674 on the 50 ps hold requirement would leave 33.7 ps, which no fast model supports.
+     - high
+     - The FF scale goes on the SRAMs' early cell delays alone (clock to output). Their hold and setup checks keep the typical values, and the SS scale goes on late delays and setup checks only, so no check is eased at any corner.
+     - ``make sram-margin``, which prints the SRAM's library hold time at each FF scale and fails if it moves (records m1 and c7), and sign-off's timing at FF
+   * - T2
+     - Barring the HB cells in setup repair alone pushed hold repair onto plain buffers. The router's setup repair mends the hold misses it finds, and with plain buffers only it left hold at -7.5 ps, took its own repair back and left the 1.1 GHz route stage at -58.7 ps (record c7).
+     - medium
+     - Each stage repairs hold with the HB cells freed, then slew and setup with them barred, then hold again with them freed (``repair_setup_and_hold`` in ``flow/setup_corners.tcl``). Setup and slew repair place no HB cell, and the setup repair's own hold padding uses few plain buffers.
+     - the instance ledger of every run, which names the step of each buffer (records m1 and c7)
+   * - T3
+     - Sign-off's frozen check takes a DEF, and an ECO starts from a database. If the two drifted apart, or a rebuild of the release differed from the taped-out base, the ECO's frozen check would compare against the wrong start.
+     - medium
+     - Each grade keeps the final database and the final DEF as named products, and ``flow/base_GRADE.sha256`` holds both hashes for the release. ``make signoff`` rebuilds them and compares.
+     - ``make base`` in every sign-off run (release runs r8 and r9)
+   * - T4
+     - Spares could trip sign-off's structure check (constant or open outputs), the constrained check (flops with a constant data pin), equivalence and the RTL check (registers that the synthesized netlist lacks), and our scan checks (scan flops on no chain).
+     - medium
+     - Spare outputs drive no net and their inputs are tied, so structure, constrained, equiv and rtl pass with no listed case. The floorplan check exempts scan flops named ``spare_k*`` from the chain rule and fails on any spare that is on a chain.
+     - sign-off's structure, constrained, equiv and rtl checks (record c7, release runs r8 and r9), ``make check-floorplan`` and ``make check-spares``
+   * - T5
+     - A grade that misses a target after three attempts could not be released with ``--release``, and its ECO would have no base.
+     - medium
+     - The grade runs ``make signoff`` without ``--release`` with its rows in ``signoff/pending``, is marked not signed off in the README, and ``make base`` still gives its best routed database and DEF as the base of the next release's ECO.
+     - the plan's ECO base section. Both grades passed in this release, so the case was not run.
+   * - T6
+     - The spares moved the 1.1 GHz placement, and the clock tree check then read a port register 31.0 ps from the mean at SS, over the 30 ps window. Gated port registers behind a deep gate tree arrive late, and the tree builder does not balance gated branches against free ones.
+     - medium
+     - After the tree the clock tree stage moves each port register that lies more than 15 ps from the mean, by the placement estimate, to the leaf net of its own gate (or of no gate) that brings it nearest the mean. Where no leaf of its gate serves, the gate's clock input moves to the nearby ungated feed net that brings the gate's port registers nearest the mean. Hanging the register on the gate's own output was tried first and took the gate's whole branch to 396.9 ps of insertion once routed.
+     - ``make check-clock-tree`` on every routed layout (record c7)
+   * - T7
+     - ``out_ready`` reached the egress gate enables through nine cells, and the DC clock gate that the layout picked needs 90.7 ps of enable setup at that slew, where a plain ICG of the same drive needs about 52 ps (record m1).
+     - low
+     - The DC series of clock gates is barred in the layout (``PNR_DONT_USE``). The path now has one buffer and the enable gate (record c7).
+     - sign-off's clock gating checks at SS

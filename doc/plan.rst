@@ -67,6 +67,14 @@ Memories
 
 Every macro is single-ported, with its read data one cycle after the access. Each sits behind a wrapper (``sre_sram_2048x39``, ``sre_sram_64x256``, ``sre_sram_256x128``) so that the macro can change without touching the units. The kit's behavioural model of ``fakeram7_64x256`` is an empty stub and its ``fakeram`` models OR a write into the old word, so simulation uses our own models of the three macros, which write the whole word.
 
+The macros' Liberty has a typical view only (218 ps from clock to output, 50 ps of setup and hold). Their periphery is built of the kit's SRAM-threshold devices, which move further between corners than the logic's LVT cells, so from release 1.3 the constraints time the macros at SS and FF with the corner scales of the kit's SRAM-threshold cells (``scripts/sram_scales.py``, record m1):
+
+- at SS, clock to output and the setup checks are 1.623 times typical, with the usual 5% of late derate on top of the delay;
+- at FF, clock to output is 0.674 times typical, with 5% of early derate, and the hold and setup checks stay typical, since a smaller hold requirement cannot be relied on without a fast model;
+- at TT, and for the delays that a corner's scale does not cover, the macros keep 10% of derate either way.
+
+The layout stages time both corners in one session and take both scales there. Every slack through a macro pin, the macro power and the IR drop built on it stay estimates until the vendor's corner views replace the typical one.
+
 Pipeline
 --------
 
@@ -381,7 +389,7 @@ Manufacturability rules
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own beside its clock pin, fed from one of the twelve nearest ungated nets that feed leaf buffers or clock gates. Once the tree is timed, the flow picks the feed whose arrival at the pin comes nearest to 5 ps ahead of the registers' mean at the slow corner, and no feed that leads by more than 10 ps, by the placement estimate. Extraction reads a long clock feed about 15 ps earlier than the estimate, so the pins lead by up to about 25 ps once routed (about half that at FF), which takes part of the SRAM's 50 ps input hold off the hold buffers. Six SRAMs are port registers, because the ports reach their pins through logic alone (the four FIFO SRAMs, the action SRAM and the template SRAM), so the lead must also keep them within the 30 ps port register window. The clock tree check measures all 14 pins against both budgets on the routed layout, extracted as sign-off extracts it. ``ring_clk`` enters beside the ring pins and has its own small tree.
+``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own beside its clock pin, fed from one of the twelve nearest ungated nets that feed leaf buffers or clock gates. Once the tree is timed, the flow picks the feed whose arrival at the pin comes nearest to 5 ps ahead of the registers' mean at the slow corner, and no feed that leads by more than 10 ps, by the placement estimate. Extraction reads a long clock feed about 15 ps earlier than the estimate, so the pins lead by up to about 25 ps once routed (about half that at FF), which takes part of the SRAM's 50 ps input hold off the hold buffers. Six SRAMs are port registers, because the ports reach their pins through logic alone (the four FIFO SRAMs, the action SRAM and the template SRAM), so the lead must also keep them within the 30 ps port register window. The tree builder balances gated branches against free ones only coarsely, so a port register behind a deep clock gate tree can land late. Once the tree is timed, each port register more than 15 ps from the port registers' mean, by the placement estimate at SS, moves to the leaf net of its own clock gate, or of the ungated tree, that brings its arrival nearest the mean, and a leaf buffer left without a load is removed. Where no leaf of its gate serves, the gate itself moves: its clock input goes to the nearby ungated net, among those that feed leaf buffers or clock gates, that brings the gate's port registers nearest the mean, as the SRAM feeds are chosen. Registers are never hung on a gate's own output, which loaded the gate and took its whole branch 70 ps late once routed (record c7). The clock tree check measures all 14 pins against both budgets on the routed layout, extracted as sign-off extracts it. ``ring_clk`` enters beside the ring pins and has its own small tree.
 
 Power grid
 ~~~~~~~~~~
@@ -444,10 +452,10 @@ The other settings of the flow were read again against the measured figures at 8
 
 Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
 
-Two weaknesses that g1 found stay as they are, because the grade closes without changing them and either change would move the 1.1 GHz layout:
+Release 1.2 left two weaknesses that g1 found, because the grade closed with them and either change would have moved the 1.1 GHz layout. Release 1.3 moves both layouts anyway, and fixes both at their cause in the flow, for both grades:
 
-- Setup and slew repair may use the hold buffers (HB cells) as plain buffers, since the flow frees them before every repair. In g1, 961 of the 3,686 HB cells were such buffers, at 80 to 130 ps each, and 41 of the 89 ends that missed at global route before repair carried them.
-- ``out_ready`` reaches the egress clock gates' enables through seven cells, and those gates sit high in the tree (clock at 144 ps against the registers' mean of 325 ps), so this path sets the input ports' margin (+59.6 ps in g1).
+- Setup and slew repair used the hold buffers (HB cells) as plain buffers, since the flow freed them before one repair call that took slew, setup and hold together. In g1, 961 of the 3,686 HB cells were such buffers, at 80 to 130 ps each, and in release 1.2's final layouts 1,236 (1.1 GHz) and 1,080 (1.2 GHz) were (record m1). Every stage now repairs hold with the HB cells freed, then slew and setup with them barred, then hold again with them freed. The first hold repair is needed because the router's setup repair also mends the hold misses it finds, and takes its own repair back when hold ends worse, which it did at the 1.1 GHz route stage with plain buffers alone (record c7).
+- ``out_ready`` reached the egress clock gates' enables through nine cells, into a clock gate of the DC series whose enable setup is 1.6 to 1.8 times that of a plain gate (90.7 ps against about 52 ps at that path's slews). The gates also sit high in the tree (clock at 144 ps against the registers' mean of 325 ps in g1), so this path set the input ports' margin. The layout now bars the DC series, and the path runs through a buffer and the enable gate (record c7).
 
 Instance ledger
 ---------------
@@ -546,6 +554,107 @@ Scan
 ----
 
 Sixteen chains: 15 in the core domain, balanced within one flop, and one in the ring domain. No chain crosses a clock domain or ends on a synchronizer stage. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. ASAP7's scan flop has only an inverted output, so the chains invert, and it has no asynchronous reset, which is why every reset here is synchronous. Clock gates take ``scan_en`` on their test enable.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a small change of the control logic can be made in the metal layers
+alone, on the base layers of this release. The next release is expected to take such a change, of the order of a
+state bit or a counter with its compare, which needs a few flops and some tens of gates near the registers that
+change.
+
+A kit is twelve cells and its tie cell, all LVT, the flavour of most of the logic. A metal-only change cannot
+change a cell's flavour, and LVT spares leave the SLVT share alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Per kit
+     - Use
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - 2
+     - a state bit, with the registers' own scan flop; resets are synchronous and built from gates here
+   * - ``inv0``, ``inv1``
+     - INVx1
+     - 2
+     - polarity, the flops' inverted output, a mux select
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 4
+     - enables, decodes and the synchronous reset term
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a two-way mux with one inverter, or an and-or term
+   * - ``oa21``
+     - OA21x2
+     - 1
+     - an or-and term, a hold or load condition
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - compares and counter bits
+   * - ``buf``
+     - BUFx2
+     - 1
+     - a repeater on a long new net
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - holds every input of the kit low
+
+The kits lie on a grid of 36 um pitch over the core and on a second grid, of 36 um over the square root of two,
+over the plan's regions that hold control logic: ingress, action table (the lookup), control (ring node, table
+access, counters, header builder) and egress. A grid point on a macro moves to the nearest side of it that lies in
+the core, and a point within 12 um of a kit already taken is dropped. ``flow/spares.tcl`` places them after the
+first global placement, from the floorplan's regions and macros, and the legalizer moves them with the rest. The
+layout holds 61 kits, 793 cells, 1.6% of the logic instances. A logic cell lies at most 28.5 um (1.1 GHz) and
+29.0 um (1.2 GHz) from the centre of its nearest kit, 12.3 um on average (run c7), against a limit of 30 um that
+the spare check holds. The check counts 2.3 kits per 1000 um2 of free area in the control region, 1.2 and 1.3 in
+ingress and egress, 1.8 in the pool region, whose channels take the points that fall on its macros, and 0.8 in
+the FIFO region.
+
+Every input goes to the kit's tie cell and every output stays open. The flops' clock pins join ``core_clk``
+before the clock tree is built, so the tree balances them as ungated leaves like any register, and a changed
+register can use one without a new clock connection. Their data, scan input and scan enable are tied low, and
+they are on no scan chain. This costs 122 clock pins of clock power. The other cells and the tie cells are marked
+don't-touch, so that repair never removes or resizes them. The flops are left free, because a don't-touch flop
+stops the tree builder.
+
+Sign-off's checks need no listed case for the spares:
+
+- structure: the open outputs drive no net, and the inputs are driven by tie cells;
+- constrained: a spare flop's data pin is held constant, so its ends are not timed, and nothing else of the kit
+  has a timed path;
+- equiv and rtl: the spare flops feed nothing that is compared, so the final netlist still equals the synthesized
+  one and the RTL;
+- our own scan checks: the scan shift simulation flushes the 16 chains, on which no spare lies. The floorplan
+  check fails on a spare flop that is on a chain, and on any other scan flop that is on none.
+
+Spares take the manufacturability padding of their cell type, as every cell does: the scan flops and the AO22,
+a gate of four inputs, get an empty site on each side. Every spare is named ``spare_kNNN_ROLE`` and every tie net
+``spare_kNNN_tie_lo``, so ``spare_k*`` names all of them, and a later ECO's frozen check can list them as
+changed. The instance ledger counts them as a class of their own, and release 1.1's target of at most 50,000
+logic instances is judged without them. ``make check-spares`` confirms the count per cell, the tie-off, the
+padding and the distance on the routed layout of each grade.
+
+ECO base
+~~~~~~~~
+
+Each grade keeps two build products as the base of a later ECO:
+
+- ``FLOW_BUILD/base/tredegar_sre_GRADE_base.odb``, the final routed database, where a metal-only ECO starts;
+- ``FLOW_BUILD/base/tredegar_sre_GRADE_base.def``, the final DEF, which sign-off's frozen check takes as its
+  start and by which a rebuild is judged.
+
+``make base`` (and ``make base GRADE=1200``) copies them from the final layout and compares both with the hashes
+that ``flow/base_1100.sha256`` and ``flow/base_1200.sha256`` hold for this release. Both are rebuilt byte for
+byte from the release commit with ``THREADS=8``: the thread count enters every stage's key and the placer's and
+router's results, while the build folder's path enters neither product. ``make signoff`` runs ``make base``, so a
+release run that does not rebuild the base fails.
 
 Verification
 ------------

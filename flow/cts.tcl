@@ -171,7 +171,8 @@ foreach entry $sram_buffers {
 # port register window of their mean arrival. One that the tree leaves too far from the mean, by the placement
 # estimate at SS, moves to the nearby leaf net of the same clock gate, or of no gate, whose arrival at its clock
 # pin comes nearest the mean. The target is half the window, because extraction moves single arrivals by up to
-# about 15 ps.
+# about 15 ps. Only leaf nets are candidates: a register hung on a gate's own output loaded the gate and took
+# every register behind it 70 ps later once routed (record c7).
 set registers {}
 foreach cell [all_registers -edge_triggered -clock core_clk -cells] {
   dict set registers [get_full_name $cell] 1
@@ -244,23 +245,25 @@ proc branch_root {net} {
   return $net
 }
 
-# Within the tree of a clock gate every net is a candidate, the gate's own output included. Within the ungated
-# tree only leaf nets are, so that no register hangs on a trunk.
+# Leaf nets that feed no further level of the tree, by the branch that they belong to.
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
     continue
   }
-  set root [branch_root $net]
-  set leaf [expr {[llength [$root getBTerms]] == 0}]
+  set leaf 0
+  set feeds 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_leaf_pin $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
-      set leaf 1
-      break
+    if {[$iterm isInputSignal]} {
+      if {[is_leaf_pin $iterm]} {
+        set leaf [expr {$leaf || ![[[$iterm getInst] getMaster] isBlock]}]
+      } else {
+        set feeds 1
+      }
     }
   }
-  if {$leaf} {
-    dict lappend leaf_nets [$root getName] $net
+  if {$leaf && !$feeds} {
+    dict lappend leaf_nets [[branch_root $net] getName] $net
   }
 }
 
@@ -274,6 +277,7 @@ foreach inst [dict values $port_registers] {
 }
 set port_mean [expr {[tcl::mathop::+ {*}[lmap iterm $port_pins {clock_arrival $iterm}]] / [llength $port_pins]}]
 puts [format "%d port registers, mean clock arrival at SS %.1f ps" [llength $port_pins] $port_mean]
+set late_gates {}
 foreach iterm $port_pins {
   set arrival [clock_arrival $iterm]
   set inst [$iterm getInst]
@@ -311,16 +315,68 @@ foreach iterm $port_pins {
   estimate_parasitics -placement
   puts [format "%s: %.1f ps, moved from %s to %s at %.1f ps" [$inst getName] $arrival [$original getName] \
     [[lindex $best 0] getName] [lindex $best 1]]
+  if {abs([lindex $best 1] - $port_mean) > $port_register_target && ![llength [[branch_root $original] getBTerms]]} {
+    dict lappend late_gates [branch_root $original] $iterm
+  }
 
   # A leaf buffer left with no load goes, with its net.
   if {[llength [$original getITerms]] == 1 && ![llength [$original getBTerms]]} {
     set driver [[lindex [$original getITerms] 0] getInst]
     puts "[$driver getName] and [$original getName] removed, with no load left"
     dict set leaf_nets $root [lsearch -all -inline -not -exact [dict get $leaf_nets $root] $original]
+    set feed_points [lmap point $feed_points {expr {[lindex $point 1] eq $driver ? [continue] : $point}}]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $original
     estimate_parasitics -placement
   }
+}
+
+# A port register that no leaf of its clock gate brings near the mean takes the whole gate along: the gate's
+# clock input moves to the nearby ungated net, among those that feed leaf buffers or clock gates, that brings
+# the gate's port registers nearest the mean, as the SRAM clock feeds are chosen.
+dict for {root_net iterms} $late_gates {
+  set gate_pin NULL
+  foreach driver [$root_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set gate_pin $input
+        }
+      }
+    }
+  }
+  if {$gate_pin eq "NULL"} {
+    continue
+  }
+  set gate [$gate_pin getInst]
+  set box [$gate getBBox]
+  set nets {}
+  foreach point $feed_points {
+    lassign $point feed_net load
+    set load_box [$load getBBox]
+    set distance [expr {abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter])}]
+    if {![dict exists $nets [$feed_net getName]] || $distance < [lindex [dict get $nets [$feed_net getName]] 1]} {
+      dict set nets [$feed_net getName] [list $feed_net $distance]
+    }
+  }
+  set original [$gate_pin getNet]
+  set candidates [concat [list [list $original 0]] [lrange [lsort -integer -index 1 [dict values $nets]] 0 \
+    [expr {$sram_clock_candidates - 1}]]]
+  set best ""
+  foreach candidate $candidates {
+    set feed_net [lindex $candidate 0]
+    $gate_pin disconnect
+    $gate_pin connect $feed_net
+    estimate_parasitics -placement
+    set offset [tcl::mathfunc::max {*}[lmap iterm $iterms {expr {abs([clock_arrival $iterm] - $port_mean)}}]]
+    if {$best eq "" || $offset < [lindex $best 1]} {
+      set best [list $feed_net $offset]
+    }
+  }
+  $gate_pin disconnect
+  $gate_pin connect [lindex $best 0]
+  puts [format "%s: clock from %s to %s, its port registers at most %.1f ps from the mean" [$gate getName] \
+    [$original getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
 
 estimate_parasitics -placement
