@@ -73,7 +73,7 @@ $(FLOW_BUILD)/reports/sram_margin_%.txt: $(SRAM_SCALES) FORCE
 	$(PNR_RUN) scripts/sram_margin.tcl > $(FLOW_BUILD)/logs/sram_margin_$*.log 2>&1; \
 	grep '^PASS' $(FLOW_BUILD)/logs/sram_margin_$*.log && exit 0; \
 	grep '^FAIL\|^Error' $(FLOW_BUILD)/logs/sram_margin_$*.log || tail -5 $(FLOW_BUILD)/logs/sram_margin_$*.log; \
-	rm -f $@ $(SRAM_MARGIN_REPORT); exit 1
+	if [ -f $@ ]; then mv $@ $@.failed; fi; rm -f $(SRAM_MARGIN_REPORT); exit 1
 
 sram-margin: $(FLOW_BUILD)/reports/sram_margin_SS.txt $(FLOW_BUILD)/reports/sram_margin_FF.txt
 	@{ sed -n '/^point\|^scale/p' $(SRAM_SCALES); echo; cat $(FLOW_BUILD)/reports/sram_margin_SS.txt; echo; \

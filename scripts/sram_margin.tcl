@@ -172,7 +172,7 @@ note "SRAM corner margin, $check at $corner, functional mode, [file tail $env(SR
 note "  [llength $sram_cells] SRAMs of [join $sram_names {, }], typical view only (estimate)"
 note ""
 set present [measure]
-note_measure "present constraints (the SDC's own SRAM derates, no scale)" $present
+note_measure "present constraints (the SDC's own SRAM derates)" $present
 set into_present [lindex [dict get $present into] 2]
 set into_start [get_full_name [[[$into_present path] start_path] pin]]
 set into_end [get_full_name [$into_present pin]]
@@ -206,8 +206,12 @@ note ""
 # The check derate is verified on the worst path into the SRAMs of the present constraints. At SS the cell delay
 # derate alone must leave its setup time alone and the check derate must scale it. At FF the hold time must stay.
 set measured {}
+# The typical check is read with every check derate at 1, since the constraints may carry a scale of their own.
 set check_lines [list "  present constraints: [lindex [check_value $into_start $into_end] 1]"]
-set typical_check [lindex [check_value $into_start $into_end] 0]
+set_timing_derate -early 1.0 -cell_check $sram_lib_cells
+set_timing_derate -late 1.0 -cell_check $sram_lib_cells
+lassign [check_value $into_start $into_end] typical_check typical_line
+lappend check_lines "  library view, no check derate: $typical_line"
 dict for {threshold scale} $kit_scales {
   if {$corner eq "SS"} {
     apply_scale $scale 0
