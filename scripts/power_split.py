@@ -4,10 +4,12 @@ import argparse
 import csv
 import sys
 
-CLASSES = ("SRAM", "clock tree", "registers", "other logic")
+CLASSES = ("SRAM", "clock tree", "registers", "other logic", "spare cells")
 
 
 def instance_class(name, cell):
+    if name.startswith("spare_k"):
+        return "spare cells"
     if cell.startswith("fakeram"):
         return "SRAM"
     if cell.startswith("ICG") or name.startswith("clkbuf") or name.startswith("clkload"):
