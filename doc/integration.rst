@@ -26,6 +26,55 @@ Port budgets count from the mean clock arrival at the block's registers: 360 ps 
 
 Hold inside the block at FF is +7.7 ps (an estimate, on a table write into the template SRAM) in releases 1.1 and 1.1.1, which share the layout, against +7.3 ps in release 1.0. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
 
+SRAM corner margin
+------------------
+
+The SRAM macros' Liberty has a typical view only. From release 1.3 the constraints time them with the corner
+scales of the kit's SRAM-threshold cells, which their periphery is built of: at SS 1.623 times typical on clock
+to output (with the 5% late derate on top) and on setup checks, at FF 0.674 times typical on clock to output
+(with the 5% early derate), with hold and setup checks kept typical at FF. The scales are the largest SS ratio
+and the smallest FF ratio of the SRAM-threshold BUFx4 and DFFHQNx1 over their TT delay at a slew of 9 ps and a
+load of 5 fF (``scripts/sram_scales.py``). Sign-off judges both grades under them. ``make sram-margin`` repeats
+the timing on sign-off's parasitics and finds how far each grade could go, on the final layouts of release 1.3
+(record c7, the same layouts as release runs r8 and r9). Every figure here is an estimate until the vendor's
+corner views replace the typical one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - setup at SS out of SRAMs
+     - +69.8 ps, action SRAM ``rd_out[11]`` to ``u_ingress.owed[6]``
+     - +47.9 ps, FIFO ``u_even_hi`` ``rd_out[118]`` to ``u_fifo.g_buffer[2].entry[374]``
+   * - setup at SS into SRAMs
+     - +131.7 ps, ``in_action[1]`` to the action SRAM's ``addr_in[1]``
+     - +15.3 ps (sign-off), ``in_action[2]`` to the action SRAM's ``addr_in[2]``
+   * - largest SS scale absorbed (the constraints take 1.623)
+     - 1.926
+     - 1.832
+   * - hold at FF out of SRAMs
+     - +103.0 ps, pool ``g_bank[0].u_lo`` ``rd_out[41]`` to ``u_pool.g_bank[0].entry2_q[41]``
+     - +107.3 ps, template SRAM ``rd_out[185]`` to ``u_lookup.template_locator[57]``
+   * - hold at FF into SRAMs
+     - +8.4 ps, ``u_access.staging_copy[98]`` to a pool SRAM's ``wd_in[98]``
+     - +8.3 ps, ``u_access.staging_copy[120]`` to the template SRAM's ``wd_in[120]``
+   * - smallest FF scale absorbed (the constraints take 0.674)
+     - 0.177
+     - 0.156
+
+At 1.2 GHz the analysis counts the port budgets from another reference register than sign-off does (303.3 ps
+against 304.4 ps of clock arrival), so it reads the ``in_action`` path 1.2 ps above sign-off, and its own check
+against sign-off's worst slack fails there. The into-SRAM figure in the table is sign-off's; the largest SS scale
+of 1.832 is the analysis' and may be about 0.01 lower.
+
+When the vendor's corner views arrive, the SRAMs' derates in the functional constraints go back to the usual 5%
+and the scales come out. A macro whose SS clock to output exceeds 1.926 (1.1 GHz) or 1.832 (1.2 GHz) times the
+typical 218 ps, or whose setup at SS exceeds 1.623 times 50 ps by more than the into-SRAM margins above, misses
+setup on the paths named. Hold into the SRAMs rests on the 50 ps typical hold requirement at every corner. A
+fast view with a larger hold requirement takes that excess off the +8.3 ps, so the chip must check it.
+
 Resets
 ------
 
@@ -157,7 +206,7 @@ Each is taken at an ideal input transition, which is what the model's constraint
      - 0.5 ps
      - 133.4 to 182.6 ps (release 1.1: 132.4 to 181.5)
 
-The largest difference between model and flat timing in each group is given, from record h1, and the release run r4 repeated every figure. Arcs whose paths start or end at an SRAM pin rest on the SRAM Liberty, which has a typical view only and is derated by 10%, so they are estimates.
+The largest difference between model and flat timing in each group is given, from record h1, and the release run r4 repeated every figure. Arcs whose paths start or end at an SRAM pin rest on the SRAM Liberty, which has a typical view only and carries the corner scales of the SRAM corner margin section below, so they are estimates.
 
 The insertion that ``make check-clock-tree`` reports is larger by the delay of the ``BUFx4_ASAP7_75t_L`` that the functional constraints put on ``core_clk``, and is derated.
 

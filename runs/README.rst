@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. The attempts of release 1.1 (a2 to a4) ran from copies of the working tree on top of the commit named, with the changes that their records list; a1 reads release 1.0's layout and runs nothing. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree. From s1 on, WNS and hold are sign-off's figures over both modes and all corners, and DRC counts router markers. The SRAM Liberty is typical-only, so every slack whose path starts or ends at an SRAM pin, the macros' power and the IR drop computed from it are estimates, and the records say which figures these are. The WNS of s1 and s2 is one of them: its path ends at the action SRAM's address pin.
+Each run is made from a clean worktree of the commit named, into its own build folder, at 4 or 8 threads as stated. The attempts of release 1.1 (a2 to a4) ran from copies of the working tree on top of the commit named, with the changes that their records list; a1 reads release 1.0's layout and runs nothing. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs (from c6 on, the SRAM-threshold cells' corner scales of 1.623 at SS and 0.674 at FF) and 30 ps setup uncertainty. Before the clock tree, clocks are ideal. Hold is not repaired before the clock tree. From s1 on, WNS and hold are sign-off's figures over both modes and all corners, and DRC counts router markers. The SRAM Liberty is typical-only, so every slack whose path starts or ends at an SRAM pin, the macros' power and the IR drop computed from it are estimates, and the records say which figures these are. The WNS of s1 and s2 is one of them: its path ends at the action SRAM's address pin.
 
 .. list-table::
    :header-rows: 1
