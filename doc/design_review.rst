@@ -269,5 +269,5 @@ test or run that covers each case.
    * - T7
      - ``out_ready`` reached the egress gate enables through nine cells, and the DC clock gate that the layout picked needs 90.7 ps of enable setup at that slew, where a plain ICG of the same drive needs about 52 ps (record m1).
      - low
-     - The DC series of clock gates is barred in the layout (``PNR_DONT_USE``). The path now has one buffer and the enable gate (record c7).
+     - The DC series of clock gates is barred in the layout (``PNR_DONT_USE``): the enable setup is 42.9 ps. The tree now feeds the plain gate 60 ps higher, so at 1.2 GHz the path has six cells and +46.0 ps at SS (nine cells and +54.2 ps before); feeding the gate lower is open (record c7).
      - sign-off's clock gating checks at SS

@@ -24,7 +24,7 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers: 360 ps for every ``core_clk`` input, 450 ps for every ``core_clk`` output, 1.6 ns for the ring ports, and 4.0 ns for every port in scan shift. The scheduler and the MAC must meet the other side of these budgets with the block's insertion delay added to their own trees.
 
-Hold inside the block at FF is +7.7 ps (an estimate, on a table write into the template SRAM) in releases 1.1 and 1.1.1, which share the layout, against +7.3 ps in release 1.0. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
+Hold inside the block at FF is +8.1 ps at 1.1 GHz and +7.6 ps at 1.2 GHz (an estimate, on a table write into the template SRAM) in release 1.3 (runs r8 and r9), against +7.7 and +7.4 ps in release 1.2. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
 
 SRAM corner margin
 ------------------

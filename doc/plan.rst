@@ -450,12 +450,12 @@ The other settings of the flow were read again against the measured figures at 8
 - the SRAM clock lead of 5 ps and its 10 ps limit, with which the port register window reads 22.9 ps at SS (c5), within its 30 ps;
 - the tree's skew limit of 30 ps, which is the port register window, a limit of both grades.
 
-Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off, the grade reads +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.).
+Nothing in the RTL or the floorplan needed a change, and no macro moved. Signed off in release 1.2, the grade read +54.2 ps of setup at SS, limited by ``out_ready`` into the egress clock gates' enables, and +7.4 ps of hold at FF (est.). In release 1.3, under the SRAM corner scales, it reads +15.3 ps at SS on ``in_action`` into the action SRAM's address (est.) and +7.6 ps of hold at FF (run r9).
 
 Release 1.2 left two weaknesses that g1 found, because the grade closed with them and either change would have moved the 1.1 GHz layout. Release 1.3 moves both layouts anyway, and fixes both at their cause in the flow, for both grades:
 
 - Setup and slew repair used the hold buffers (HB cells) as plain buffers, since the flow freed them before one repair call that took slew, setup and hold together. In g1, 961 of the 3,686 HB cells were such buffers, at 80 to 130 ps each, and in release 1.2's final layouts 1,236 (1.1 GHz) and 1,080 (1.2 GHz) were (record m1). Every stage now repairs hold with the HB cells freed, then slew and setup with them barred, then hold again with them freed. The first hold repair is needed because the router's setup repair also mends the hold misses it finds, and takes its own repair back when hold ends worse, which it did at the 1.1 GHz route stage with plain buffers alone (record c7).
-- ``out_ready`` reached the egress clock gates' enables through nine cells, into a clock gate of the DC series whose enable setup is 1.6 to 1.8 times that of a plain gate (90.7 ps against about 52 ps at that path's slews). The gates also sit high in the tree (clock at 144 ps against the registers' mean of 325 ps in g1), so this path set the input ports' margin. The layout now bars the DC series, and the path runs through a buffer and the enable gate (record c7).
+- ``out_ready`` reached the egress clock gates' enables through nine cells, into a clock gate of the DC series whose enable setup is 1.6 to 1.8 times that of a plain gate (90.7 ps against about 52 ps at that path's slews). The gates also sit high in the tree (clock at 144 ps against the registers' mean of 325 ps in g1), so this path set the input ports' margin. The layout now bars the DC series, which takes the gate's enable setup to 42.9 ps. The tree then feeds the weaker plain gate 60 ps higher, so at 1.2 GHz the path runs through six cells with +46.0 ps at SS, against nine cells and +54.2 ps in release 1.2, and is no longer the grade's worst path at any corner. At 1.1 GHz it runs through a buffer and the enable gate, +116.9 ps (record c7). Feeding these two gates lower in the tree is the next step, and is left open.
 
 Instance ledger
 ---------------
@@ -545,6 +545,8 @@ Synthesized logic includes 13 tie cells. Ten hold buffers that reach both a data
 
 The block is 662 instances over release 1.1's target of at most 50,000 logic instances, after three attempts (records a2 to a4). Most of the rest is structural. ASAP7's scan flop has only an inverted output, and synthesis keeps every register's polarity so that the equivalence proof can match registers by name, which leaves an inverter behind most flops. The scan enable needs 476 buffers to reach 15,491 SE pins within the slew limit, and the 512-bit data selects of the FIFO, insertion and egress need buffer trees as well. The west inputs' minimum delay of 0 ps at the mean clock arrival, and the 50 ps hold of the table SRAMs' write pins, which the port register window keeps from leading, set most of the hold buffers.
 
+Release 1.3 holds 50,295 logic instances at 1.1 GHz and 50,080 at 1.2 GHz, 295 and 80 over the target, with its 793 spare cells counted apart as the ledger's own class (runs r8 and r9). The spares are not logic of the function, so the target is judged without them. The per-class counts of both grades, beside release 1.2's, are in record c7.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
@@ -611,8 +613,8 @@ over the plan's regions that hold control logic: ingress, action table (the look
 access, counters, header builder) and egress. A grid point on a macro moves to the nearest side of it that lies in
 the core, and a point within 12 um of a kit already taken is dropped. ``flow/spares.tcl`` places them after the
 first global placement, from the floorplan's regions and macros, and the legalizer moves them with the rest. The
-layout holds 61 kits, 793 cells, 1.6% of the logic instances. A logic cell lies at most 28.5 um (1.1 GHz) and
-29.0 um (1.2 GHz) from the centre of its nearest kit, 12.3 um on average (run c7), against a limit of 30 um that
+layout holds 61 kits, 793 cells, 1.6% of the logic instances. A logic cell lies at most 29.0 um (1.1 GHz) and
+28.7 um (1.2 GHz) from the centre of its nearest kit, 12.5 and 12.4 um on average (runs r8 and r9), against a limit of 30 um that
 the spare check holds. The check counts 2.3 kits per 1000 um2 of free area in the control region, 1.2 and 1.3 in
 ingress and egress, 1.8 in the pool region, whose channels take the points that fall on its macros, and 0.8 in
 the FIFO region.

@@ -11,6 +11,11 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Release run
      - Layout
      - What changed
+   * - 1.3
+     - dc9854a
+     - r8 (1.1 GHz), r9 (1.2 GHz)
+     - both grades new
+     - the tape-out base: spare cells, the ECO base of each grade, SRAM corner scales in the constraints, hold repair around setup repair, no DC clock gates, port registers pulled to their mean
    * - 1.2
      - b7977c6
      - r6 (1.1 GHz), r7 (1.2 GHz)
@@ -36,6 +41,26 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - r1
      - new
      - first release
+
+Release 1.3
+-----------
+
+Signed off for both grades: runs r8 (1.1 GHz) and r9 (1.2 GHz) made one fresh clone of commit dc9854a and ran
+``make signoff`` with ``signoff run --release`` for each grade, and both gave SIGNOFF PASS with 30 checks and
+nothing open. The lock check passed, every planted fault was caught (13 of 13 in each, the new ``spare_kit`` and
+``base_hash`` among them), and the record check found every figure equal to the rows that record run c7 wrote.
+Both grades' final databases and DEFs were rebuilt byte for byte, as ``make base`` checks. Run r9's first
+sign-off was killed by the kernel for memory while r8's shared the machine, and was run again in the same clone
+and build (record r9).
+
+Release 1.3 is the base that the chip's tape-out takes for both grades. Each grade carries 61 kits of spare cells
+for metal-only changes of the control logic, and keeps its final database and final DEF as the base of the next
+release's ECO, with their hashes in ``flow/base_1100.sha256`` and ``flow/base_1200.sha256``. The constraints time
+the SRAMs with the corner scales of the kit's SRAM-threshold cells (1.623 at SS, 0.674 at FF), which release 1.2's
+layouts did not absorb (record m1) and both grades close under (records c6 and c7). The flow repairs hold around
+setup repair so that no HB cell serves as a plain buffer, bars the DC clock gates, pulls port registers to their
+mean arrival, and keeps a fifth of the tracks back at global route. The RTL, the testbench, the model and the
+limits are release 1.2's, and so is the lock.
 
 Release 1.2
 -----------

@@ -246,3 +246,53 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,430
      - `r7/record.rst`
+   * - m1
+     - 1a50443
+     - SRAM corner margin on release 1.2's layouts (no layout run)
+     - -34.9 and -58.3 under the SRAM-threshold scale (est.)
+     - not run
+     - +8.1 and +7.6 (est.)
+     - not run
+     - not run
+     - 9,396 and 9,430
+     - `m1/record.rst`
+   * - c6
+     - e675785 and changes
+     - both grades to the final layout with the SRAM scales in the constraints (flow timing)
+     - +63.2 and +29.4 (flow)
+     - 0
+     - +8.1 and +8.2 (flow)
+     - 0
+     - 0
+     - 9,478 and 9,546
+     - `c6/record.rst`
+   * - c7
+     - 6252ca9
+     - both grades, sign-off with ``--record`` (whole run at 1.1 GHz: every check passed but one planted fault; figure checks at 1.2 GHz)
+     - +69.9 and +15.3 (est.)
+     - 0
+     - +8.1 and +7.6 (est.)
+     - 0
+     - 0
+     - 9,521 and 9,516
+     - `c7/record.rst`
+   * - r8
+     - dc9854a
+     - release 1.3, 1.1 GHz grade, SIGNOFF PASS with ``--release``
+     - +69.9 (est.)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,521
+     - `r8/record.rst`
+   * - r9
+     - dc9854a
+     - release 1.3, 1.2 GHz grade, SIGNOFF PASS with ``--release``
+     - +15.3 (est.)
+     - 0
+     - +7.6 (est.)
+     - 0
+     - 0
+     - 9,516
+     - `r9/record.rst`
