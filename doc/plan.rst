@@ -653,8 +653,20 @@ Each grade keeps two build products as the base of a later ECO:
   start and by which a rebuild is judged.
 
 ``make base`` (and ``make base GRADE=1200``) copies them from the final layout and compares both with the hashes
-that ``flow/base_1100.sha256`` and ``flow/base_1200.sha256`` hold for this release. Both are rebuilt byte for
-byte from the release commit with ``THREADS=8``: the thread count enters every stage's key and the placer's and
+that ``flow/base_1100.sha256`` and ``flow/base_1200.sha256`` hold for this release. Release 1.3's final DEFs
+have these SHA-256 hashes, and release runs r8 and r9 rebuilt both products to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Final DEF (SHA-256)
+   * - 1.1 GHz
+     - ``b48e04a7cdc707764c24d760b7e837c55cfeecd4747cca52e974f452bf256139``
+   * - 1.2 GHz
+     - ``7043e6f9a7a908012acaa5badda62e01dda8a8a813fd07d2c55c572baa6a0962``
+
+Both are rebuilt byte for byte from the release commit with ``THREADS=8``: the thread count enters every stage's key and the placer's and
 router's results, while the build folder's path enters neither product. ``make signoff`` runs ``make base``, so a
 release run that does not rebuild the base fails.
 
