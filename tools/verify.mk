@@ -19,15 +19,20 @@ $(VERIFY_BUILD)/placed.v $(VERIFY_BUILD)/placed_functional.v &: $(FLOW_BUILD)/pl
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through a link (build/ may be one), so it runs
 # in the resolved folder with its inputs in in/.
+# The synthesis whose stages guide the check, and the RTL of the reference, can be set apart from the base's.
 EQUIV_DIR = $(VERIFY_BUILD)/equiv
-equiv: $(EQUIV_NETLIST) $(FLOW_BUILD)/synth.v
+EQUIV_SYNTH ?= $(FLOW_BUILD)/synth.v
+EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
+EQUIV_RTL_SOURCES ?= $(RTL_SOURCES)
+EQUIV_RTL_INCLUDES ?= $(RTL_INCLUDES)
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	@echo equivalence of $(EQUIV_NETLIST) with the RTL
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	@cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out $(addprefix -I ,$(RTL_INCLUDES)) \
-	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_SOURCES) \
+	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out $(addprefix -I ,$(EQUIV_RTL_INCLUDES)) \
+	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL_SOURCES) \
 	> $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@sed -e 's|@TOP@|$(TOP)|' -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' \
 	tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
