@@ -439,7 +439,7 @@ Registers
    * - 0x05
      - ``STATUS``
      - R, W1C
-     - bit 0 busy, bit 1 dropped, bit 2 error; writing 1 clears bits 1 and 2
+     - bit 0 busy, bit 1 dropped, bit 2 error, bit 3 overrun; writing 1 clears bits 1 to 3
    * - 0x10 to 0x1F
      - ``DATA0`` to ``DATA15``
      - R/W
@@ -451,7 +451,11 @@ Registers
 
 Other addresses read 0 and ignore writes. Unused register bits read 0.
 
-A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. A table command with ``TABLE = 3`` completes at once with error set, and with dropped set as well while the core is in reset. A table write stores the low bits of the staging words in the entry (39 bits of ``DATA0`` to ``DATA2``, 256 bits of ``DATA0`` to ``DATA15``, 128 bits of ``DATA0`` to ``DATA7``). A table read replaces all 16 staging words with the entry, zero above its width. A snapshot copies all seven counters at once into the ``SNAP`` registers.
+A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. Busy is taken as it stands in the ring cycle of the write's data word, so a write to ``COMMAND`` in the cycle in which busy clears is ignored too.
+
+An ignored write sets overrun in the cycle of its data word, whatever the data word holds, and a ``STATUS`` read in any later frame returns it. Writes to ``STATUS`` and ``SCRATCH`` are performed while busy is set. Neither they nor writes to ``ID``, the ``SNAP`` registers or unused addresses set overrun, and no read does. Writing ``STATUS`` with bit 3 set clears it, and so does a ring reset.
+
+A table command with ``TABLE = 3`` completes at once with error set, and with dropped set as well while the core is in reset. A table write stores the low bits of the staging words in the entry (39 bits of ``DATA0`` to ``DATA2``, 256 bits of ``DATA0`` to ``DATA15``, 128 bits of ``DATA0`` to ``DATA7``). A table read replaces all 16 staging words with the entry, zero above its width. A snapshot copies all seven counters at once into the ``SNAP`` registers.
 
 Counters
 ~~~~~~~~
@@ -509,7 +513,15 @@ Requests that meet
    * - counter wrap
      - the counter continues from 0
    * - command while busy
-     - ignored, busy and the staging words unchanged
+     - ignored, busy and the staging words unchanged, overrun set
+   * - overrun set and cleared in one cycle
+     - impossible. A node performs one access per command frame and a frame addresses one register, so no cycle holds both an ignored write and a write to ``STATUS``. A write to ``STATUS`` is never ignored, so the clearing write cannot set the bit
+   * - overrun set and ring reset in one cycle
+     - the reset wins. The node takes no word while in reset, so the write is not performed and overrun reads 0 after the reset like every other ring register
+   * - overrun across a core reset
+     - kept, since a core reset does not clear it. While the ring sees the core in reset the bit acts as in any other cycle: a write ignored because busy is still set sets it, and once the core reset has cleared busy, writes are performed and do not set it
+   * - command completes in the cycle of an ignored write
+     - busy clears and overrun is set in that same cycle. The write stays ignored, so a ``COMMAND`` write in that cycle launches nothing
    * - command frame with no data word
      - dropped, nothing changes
    * - ring word while the ring is in reset
@@ -530,11 +542,11 @@ Before a domain leaves reset it makes sure that the other domain has cleared the
    * - Event
      - Outcome
    * - core reset
-     - counters, the ingress, header queue, payload FIFO and egress are cleared. An output packet that was open is cut off without ``out_eop``. After reset the ingress discards beats until it sees ``in_sop``. Tables keep their contents
+     - counters, the ingress, header queue, payload FIFO and egress are cleared. An output packet that was open is cut off without ``out_eop``. After reset the ingress discards beats until it sees ``in_sop``. Tables keep their contents, and overrun keeps its value
    * - core reset with a table request open
      - the ring completes the request with dropped set. A request that the core had copied may or may not have been performed, and one that it had not copied is never performed. While the ring sees the core in reset, every table or snapshot command completes at once with dropped set and busy clear
    * - ring reset
-     - all ring registers are cleared, the staging words and snapshot too. A request that the core had copied but not yet performed is abandoned, and the table is unchanged. The datapath runs on
+     - all ring registers are cleared, among them overrun, the staging words and the snapshot. A request that the core had copied but not yet performed is abandoned, and the table is unchanged. The datapath runs on
    * - ring reset with a table request being performed
      - a write that the core had performed stays; its acknowledge is discarded
    * - both resets
