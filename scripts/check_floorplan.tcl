@@ -327,6 +327,19 @@ proc scan_loads {net} {
   return $loads
 }
 
+# A spare flop that a metal-only change joined to a chain stands there when SPARES_USED lists it.
+set used_spares {}
+if {[info exists env(SPARES_USED)] && $env(SPARES_USED) ne ""} {
+  set channel [open $env(SPARES_USED)]
+  foreach line [split [read $channel] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 5 && ![string match #* [lindex $fields 0]]} {
+      dict set used_spares [lindex $fields 2] 1
+    }
+  }
+  close $channel
+}
+
 set channel [open $env(SYNCHRONIZERS)]
 set synchronizers [split [string trim [read $channel]] \n]
 close $channel
@@ -406,8 +419,10 @@ foreach inst [$block getInsts] {
     # Spare flops stay off the chains, with scan input and enable tied low.
     if {!$spare && ![dict exists $chained [$inst getName]]} {
       fault "scan: scan flop [$inst getName] is on no chain"
+    } elseif {$spare && [dict exists $chained [$inst getName]] && [dict exists $used_spares [$inst getName]]} {
+      puts "scan chain [dict get $chained [$inst getName]] holds the used spare [$inst getName]"
     } elseif {$spare && [dict exists $chained [$inst getName]]} {
-      fault "scan: spare flop [$inst getName] is on chain"
+      fault "scan: spare flop [$inst getName] is on chain [dict get $chained [$inst getName]]"
     }
   }
 }

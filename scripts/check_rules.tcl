@@ -141,28 +141,16 @@ if {$stripe_metal > 10} {
 puts "stripes: $shapes shapes checked, $stripe_metal in reserved stripes"
 
 # CLOCK TRUNKS
-# A clock net that reaches no register or macro clock pin is a trunk, and its wires lie on M5 to M7. Vias and
-# the short stubs that reach a cell pin are not counted.
+# Trunks are classed as the flow's routing stages class them (clock_trunk_nets), so a net that clocks registers
+# and also feeds buffers or gates counts as a trunk here too. Their wires lie on M5 to M7; vias and the short
+# stubs that reach a cell pin are not counted.
+source [file join $flow_dir clock_nets.tcl]
 lassign [lmap layer [split $clock_layers -] {[$tech findLayer $layer] getRoutingLevel}] lowest highest
 set stub [ord::microns_to_dbu 1.5]
 set trunks 0
 set routed 0
 set off_layers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] ||
-        ([dict exists $classes [$master getName]] && "flop" in [dict get $classes [$master getName]]))} {
-      set leaf 1
-    }
-  }
-  if {$leaf} {
-    continue
-  }
+foreach net [clock_trunk_nets] {
   incr trunks
   set wire [$net getWire]
   if {$wire eq "NULL"} {

@@ -99,24 +99,62 @@ foreach master [lsort [dict keys $masters]] {
   puts [format "master %-24s %5d" $master [dict get $masters $master]]
 }
 
+# USED SPARES
+# SPARES_USED names the list that a metal-only change writes: one line "kit role instance pin net" for every
+# signal pin of every spare it used, with "-" for an open output. Listed spares are held to the list instead of
+# the tie-off, and the reach of the kits is then a figure of the unused kits alone.
+set used {}
+set used_kits {}
+set used_mode [expr {[info exists env(SPARES_USED)] && $env(SPARES_USED) ne ""}]
+if {$used_mode} {
+  if {[catch {open $env(SPARES_USED)} channel]} {
+    puts "FAIL: $env(SPARES_USED) could not be read: $channel"
+    exit 1
+  }
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 5} {
+      fault "used: line $number of $env(SPARES_USED) has [llength $fields] fields, not kit role instance pin net"
+      continue
+    }
+    lassign $fields kit role name pin net_name
+    if {[$block findInst $name] eq "NULL"} {
+      fault "used: $name of line $number is no instance"
+    } elseif {![dict exists $kit_of $name] || [dict get $kit_of $name] ne [list $kit $role]} {
+      fault "used: $name of line $number is not role $role of kit $kit"
+    } elseif {[dict exists $used $name $pin]} {
+      fault "used: $name/$pin is listed twice"
+    } else {
+      dict set used $name $pin $net_name
+      dict set used_kits $kit 1
+    }
+  }
+  close $channel
+}
+
 # CLOCK SOURCE
 # Walks back from a flop's clock net to the port. Only cells with one signal input are passed, so a clock gate
 # or any other logic on the way stops the walk. Results are kept per net, since the spares share leaf nets.
 set clock_port core_clk
 set clock_reason {}
-proc clock_fault {net} {
-  set start [$net getName]
+proc clock_fault {net port} {
+  set start [list $port [$net getName]]
   if {[dict exists $::clock_reason $start]} {
     return [dict get $::clock_reason $start]
   }
-  set reason "no $::clock_port port within 64 levels"
+  set reason "no $port port within 64 levels"
   for {set depth 0} {$depth < 64} {incr depth} {
     set ports [lmap bterm [$net getBTerms] {
       if {[$bterm getIoType] ne "INPUT"} continue
       $bterm getName
     }]
     if {[llength $ports]} {
-      set reason [expr {$::clock_port in $ports ? "" : "comes from port [join $ports {, }]"}]
+      set reason [expr {$port in $ports ? "" : "comes from port [join $ports {, }]"}]
       break
     }
     set drivers [lmap iterm [$net getITerms] {
@@ -158,6 +196,9 @@ set clocks 0
 foreach inst $spares {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[dict exists $used $name]} {
+    continue
+  }
   # A spare outside every kit has no tie net of its own, so only its outputs and clock are checked.
   lassign [expr {[dict exists $kit_of $name] ? [dict get $kit_of $name] : {{} {}}}] kit role
   set tie_name [expr {$kit eq "" ? "" : "${kit}_tie_lo"}]
@@ -179,7 +220,7 @@ foreach inst $spares {
         incr clocks
         if {$net eq "NULL"} {
           fault "tie-off: clock pin $name/$pin has no net"
-        } elseif {[set reason [clock_fault $net]] ne ""} {
+        } elseif {[set reason [clock_fault $net $clock_port]] ne ""} {
           fault "tie-off: clock pin $name/$pin on [$net getName] is not ungated from $clock_port: $reason"
         }
       } else {
@@ -190,6 +231,53 @@ foreach inst $spares {
       }
     }
   }
+}
+
+# A used flop has left the core clock for an ungated leaf of the ring clock, the domain of the register it
+# now holds.
+set used_clock_port ring_clk
+set used_pins 0
+dict for {name listed} $used {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    dict set found $pin $net_name
+    if {![dict exists $listed $pin]} {
+      fault "used: $name/$pin is on $net_name and has no line in the list"
+      continue
+    }
+    incr used_pins
+    set expected [dict get $listed $pin]
+    if {$net_name ne $expected} {
+      fault "used: $name/$pin is on $net_name, the list says $expected"
+    }
+    if {$pin eq $spare_clock_pin && [has_class [$master getName] flop]} {
+      if {$net eq "NULL"} {
+        fault "used: clock pin $name/$pin has no net"
+      } elseif {[set reason [clock_fault $net $used_clock_port]] ne ""} {
+        fault "used: clock pin $name/$pin on $net_name is not ungated from $used_clock_port: $reason"
+      } else {
+        puts "used: clock pin $name/$pin on $net_name, ungated from $used_clock_port"
+      }
+    }
+  }
+  foreach pin [dict keys $listed] {
+    if {![dict exists $found $pin]} {
+      fault "used: $name ([$master getName]) has no signal pin $pin"
+    }
+  }
+  puts [format "used: %-20s %-22s %d pins, %s" $name [$master getName] [dict size $found] \
+    [join [lmap {pin net_name} $found {list $pin $net_name}] {, }]]
+}
+if {$used_mode} {
+  puts "used: [dict size $used] spares listed in $env(SPARES_USED), $used_pins pins checked"
 }
 
 # Each tie net is driven by its own tie cell and loads only its own kit.
@@ -261,6 +349,7 @@ puts "padding: $checked padded spares checked, $intrusions intrusions, free site
 
 # KIT CENTRES
 set centres {}
+set unused_centres {}
 foreach kit $complete {
   set x0 {}
   foreach inst [dict values [dict get $kits $kit]] {
@@ -276,15 +365,20 @@ foreach kit $complete {
   }
   lappend centres [list [expr {([ord::dbu_to_microns $x0] + [ord::dbu_to_microns $x1]) / 2}] \
     [expr {([ord::dbu_to_microns $y0] + [ord::dbu_to_microns $y1]) / 2}]]
+  if {![dict exists $used_kits $kit]} {
+    lappend unused_centres [lindex $centres end]
+  }
 }
 
 # DISTANCE
-# From the centre of every logic cell to the centre of its nearest complete kit.
+# From the centre of every logic cell to the centre of its nearest complete kit. With used spares the reach
+# rule stays the base layout's, and the distance to the nearest unused kit is reported for the next spare plan.
 set distances {}
 set farthest ""
 set largest 0.0
-if {![llength $centres]} {
-  fault "distance: no complete kit to measure from"
+set reach_centres [expr {$used_mode ? $unused_centres : $centres}]
+if {![llength $reach_centres]} {
+  fault "distance: no [expr {$used_mode ? "unused " : ""}]complete kit to measure from"
 } else {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -296,7 +390,7 @@ if {![llength $centres]} {
     set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
     set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
     set nearest Inf
-    foreach centre $centres {
+    foreach centre $reach_centres {
       lassign $centre kit_x kit_y
       set nearest [expr {min($nearest, hypot($x - $kit_x, $y - $kit_y))}]
     }
@@ -311,6 +405,11 @@ if {[llength $distances]} {
   set sorted [lsort -real $distances]
   set mean [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
   set percentile [lindex $sorted [expr {int(ceil(0.95 * [llength $sorted])) - 1}]]
+}
+if {[llength $distances] && $used_mode} {
+  puts [format "distance: %d logic cells to the %d unused kits of %d, largest %.1f um (%s), mean %.1f um, 95th percentile %.1f um, not judged" \
+    [llength $distances] [llength $unused_centres] [llength $centres] $largest $farthest $mean $percentile]
+} elseif {[llength $distances]} {
   puts [format "distance: %d logic cells, largest %.1f um (%s), mean %.1f um, 95th percentile %.1f um, limit %.1f um" \
     [llength $distances] $largest $farthest $mean $percentile $spare_reach]
   set beyond 0
@@ -375,4 +474,8 @@ if {[llength $faults]} {
   }
   exit 1
 }
-puts "PASS: [llength $complete] spare kits complete, tied off, padded and within $spare_reach um of every logic cell"
+if {$used_mode} {
+  puts "PASS: [llength $complete] spare kits complete and padded, [dict size $used] used spares as listed, the others tied off"
+} else {
+  puts "PASS: [llength $complete] spare kits complete, tied off, padded and within $spare_reach um of every logic cell"
+}
