@@ -50,7 +50,7 @@ corner views replace the typical one.
      - +47.9 ps, FIFO ``u_even_hi`` ``rd_out[118]`` to ``u_fifo.g_buffer[2].entry[374]``
    * - setup at SS into SRAMs
      - +131.7 ps, ``in_action[1]`` to the action SRAM's ``addr_in[1]``
-     - +15.3 ps (sign-off), ``in_action[2]`` to the action SRAM's ``addr_in[2]``
+     - +15.3 ps, ``in_action[2]`` to the action SRAM's ``addr_in[2]``
    * - largest SS scale absorbed (the constraints take 1.623)
      - 1.926
      - 1.832
@@ -64,10 +64,32 @@ corner views replace the typical one.
      - 0.177
      - 0.156
 
-At 1.2 GHz the analysis counts the port budgets from another reference register than sign-off does (303.3 ps
-against 304.4 ps of clock arrival), so it reads the ``in_action`` path 1.2 ps above sign-off, and its own check
-against sign-off's worst slack fails there. The into-SRAM figure in the table is sign-off's; the largest SS scale
-of 1.832 is the analysis' and may be about 0.01 lower.
+Port budgets count from the clock arrival at a register near the mean, which sign-off's SDC library (sourced by
+the constraints) picks from the timer's own arrivals. In release 1.3 the router's timer picked another register than
+sign-off's at 1.2 GHz (303.3 against 304.4 ps of late arrival), so the analysis read the ``in_action`` path 1.2 ps
+above sign-off and failed its own check against sign-off's worst slack. The analysis now takes each clock's
+reference pin from the constraints that sign-off's session of the same mode and corner wrote beside its report,
+and lists the pin that the SDC library would have taken. On release 1.3's layouts its worst slack then agrees with
+sign-off's as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - 1.1 GHz
+     - 1.2 GHz
+   * - setup at SS, analysis and sign-off
+     - +69.8 and +69.9 ps
+     - +15.3 and +15.3 ps
+   * - hold at FF, analysis and sign-off
+     - +8.1 and +8.1 ps
+     - +8.1 and +7.6 ps
+
+The check allows 0.5 ps. At FF at 1.2 GHz the two are 0.48 ps apart although they count from the same pin,
+because sign-off's worst path is the table write into the template SRAM (``u_access.staging_copy[120]``), which
+the router's timer reads at +8.3 ps. It gives the buffer that drives that SRAM's clock pin 0.6 ps less delay
+than sign-off does, at the same load. The worst path of the analysis, in the counters, is within 0.1 ps of
+sign-off's figure for it.
 
 When the vendor's corner views arrive, the SRAMs' derates in the functional constraints go back to the usual 5%
 and the scales come out. A macro whose SS clock to output exceeds 1.926 (1.1 GHz) or 1.832 (1.2 GHz) times the

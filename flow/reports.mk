@@ -48,9 +48,10 @@ macro-paths: $(FLOW_BUILD)/reports/macro_paths_setup.txt $(FLOW_BUILD)/reports/m
 # The SRAM models have a typical view only. Each corner's session scales their delays and checks by what the kit's
 # SRAM-threshold and LVT cells move at that corner, and finds the largest scale that the SRAM paths absorb.
 .PHONY: sram-margin
+SRAM_MARGIN_BUILD ?= $(FLOW_BUILD)
 SRAM_MARGIN_DB ?= $(FLOW_BUILD)/final.odb
-SRAM_MARGIN_REPORT ?= $(FLOW_BUILD)/reports/sram_margin.txt
-SRAM_SCALES = $(FLOW_BUILD)/reports/sram_scales.txt
+SRAM_MARGIN_REPORT ?= $(SRAM_MARGIN_BUILD)/reports/sram_margin.txt
+SRAM_SCALES = $(SRAM_MARGIN_BUILD)/reports/sram_scales.txt
 SRAM_MARGIN_SIGNOFF_DIR ?= $(dir $(patsubst %/,%,$(PARASITICS_DIR)))timing/func
 sram_margin_libs_SS = $(SLOW_LIBS)
 sram_margin_libs_FF = $(FAST_LIBS)
@@ -59,25 +60,25 @@ sram_margin_signoff_FF = $(SRAM_MARGIN_SIGNOFF_DIR)/FF/hold.rpt
 sram_scale = $$(sed -n 's/^scale $(1) $(2) //p' $(SRAM_SCALES))
 
 $(SRAM_SCALES): FORCE
-	@mkdir -p $(dir $@) $(FLOW_BUILD)/logs
-	@python3 scripts/sram_scales.py > $(FLOW_BUILD)/logs/sram_scales.log 2>&1; status=$$?; \
-	grep '^scale\|^FAIL' $(FLOW_BUILD)/logs/sram_scales.log || tail -3 $(FLOW_BUILD)/logs/sram_scales.log; \
-	if [ $$status -eq 0 ]; then cp $(FLOW_BUILD)/logs/sram_scales.log $@; else rm -f $@; fi; exit $$status
+	@mkdir -p $(dir $@) $(SRAM_MARGIN_BUILD)/logs
+	@python3 scripts/sram_scales.py > $(SRAM_MARGIN_BUILD)/logs/sram_scales.log 2>&1; status=$$?; \
+	grep '^scale\|^FAIL' $(SRAM_MARGIN_BUILD)/logs/sram_scales.log || tail -3 $(SRAM_MARGIN_BUILD)/logs/sram_scales.log; \
+	if [ $$status -eq 0 ]; then cp $(SRAM_MARGIN_BUILD)/logs/sram_scales.log $@; else rm -f $@; fi; exit $$status
 
-$(FLOW_BUILD)/reports/sram_margin_%.txt: $(SRAM_SCALES) FORCE
+$(SRAM_MARGIN_BUILD)/reports/sram_margin_%.txt: $(SRAM_SCALES) FORCE
 	@echo SRAM margin at $* of $(SRAM_MARGIN_DB)
 	@SRAM_MARGIN_DB=$(SRAM_MARGIN_DB) SRAM_MARGIN_CORNER=$* TIMING_CORNER=$* SRAM_MARGIN_LIBS="$(sram_margin_libs_$*)" \
 	SRAM_MARGIN_SPEF=$(PARASITICS_DIR)/$*.spef SRAM_MARGIN_SIGNOFF=$(sram_margin_signoff_$*) SRAM_MARGIN_OUT=$@ \
 	SRAM_SCALE_SS_SRAM=$(call sram_scale,SS,sram) SRAM_SCALE_SS_LVT=$(call sram_scale,SS,lvt) \
 	SRAM_SCALE_FF_SRAM=$(call sram_scale,FF,sram) SRAM_SCALE_FF_LVT=$(call sram_scale,FF,lvt) \
-	$(PNR_RUN) scripts/sram_margin.tcl > $(FLOW_BUILD)/logs/sram_margin_$*.log 2>&1; \
-	grep '^PASS' $(FLOW_BUILD)/logs/sram_margin_$*.log && exit 0; \
-	grep '^FAIL\|^Error' $(FLOW_BUILD)/logs/sram_margin_$*.log || tail -5 $(FLOW_BUILD)/logs/sram_margin_$*.log; \
+	$(PNR_RUN) scripts/sram_margin.tcl > $(SRAM_MARGIN_BUILD)/logs/sram_margin_$*.log 2>&1; \
+	grep '^PASS' $(SRAM_MARGIN_BUILD)/logs/sram_margin_$*.log && { rm -f $@.failed; exit 0; }; \
+	grep '^FAIL\|^Error' $(SRAM_MARGIN_BUILD)/logs/sram_margin_$*.log || tail -5 $(SRAM_MARGIN_BUILD)/logs/sram_margin_$*.log; \
 	if [ -f $@ ]; then mv $@ $@.failed; fi; rm -f $(SRAM_MARGIN_REPORT); exit 1
 
-sram-margin: $(FLOW_BUILD)/reports/sram_margin_SS.txt $(FLOW_BUILD)/reports/sram_margin_FF.txt
-	@{ sed -n '/^point\|^scale/p' $(SRAM_SCALES); echo; cat $(FLOW_BUILD)/reports/sram_margin_SS.txt; echo; \
-	cat $(FLOW_BUILD)/reports/sram_margin_FF.txt; } > $(SRAM_MARGIN_REPORT)
+sram-margin: $(SRAM_MARGIN_BUILD)/reports/sram_margin_SS.txt $(SRAM_MARGIN_BUILD)/reports/sram_margin_FF.txt
+	@{ sed -n '/^point\|^scale/p' $(SRAM_SCALES); echo; cat $(SRAM_MARGIN_BUILD)/reports/sram_margin_SS.txt; echo; \
+	cat $(SRAM_MARGIN_BUILD)/reports/sram_margin_FF.txt; } > $(SRAM_MARGIN_REPORT)
 	@cat $(SRAM_MARGIN_REPORT)
 
 # HAND-OFF PARASITICS AGAINST SIGN-OFF

@@ -46,10 +46,72 @@ if {[llength [info commands ::hook_signoff_timing]]} {
   hook_signoff_timing
 }
 
+# SIGN-OFF REFERENCE PINS
+# Port budgets count from the clock arrival at a register near the mean, which sign-off's SDC library (sourced by
+# the SDC) picks from its own reading of the arrivals. In this timer it can pick another register than in sign-off's
+# session, and at 1.2 GHz in release 1.3 it did (303.3 against 304.4 ps of late arrival), so every input path
+# read 1.2 ps above sign-off. The budgets therefore count from the pin that sign-off's session of this mode and
+# corner chose, as the constraints that it wrote beside its report give it.
+set signoff_sdc [file join [file dirname $env(SRAM_MARGIN_SIGNOFF)] effective.sdc]
+if {![file exists $signoff_sdc]} {
+  puts "FAIL: $signoff_sdc is missing, so sign-off's reference pins are unknown"
+  exit 1
+}
+set signoff_references {}
+set channel [open $signoff_sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{?([^\]\}]+)\}?\].* -reference_pin \[get_pins (\{[^\}]*\}|[^\]\s]+)\]} \
+        $line -> clock pin]} {
+    dict set signoff_references $clock [string trim $pin "{}"] 1
+  }
+}
+close $channel
+if {![dict size $signoff_references]} {
+  puts "FAIL: $signoff_sdc has no port budget with a reference pin"
+  exit 1
+}
+dict for {clock pins} $signoff_references {
+  if {[dict size $pins] != 1} {
+    puts "FAIL: sign-off counts the budgets of $clock from [dict size $pins] reference pins: [dict keys $pins]"
+    exit 1
+  }
+  set pin [lindex [dict keys $pins] 0]
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    puts "FAIL: sign-off's reference pin $pin of $clock is not in [file tail $env(SRAM_MARGIN_DB)]"
+    exit 1
+  }
+  dict set signoff_references $clock $pin
+}
+
+# Sign-off's SDC library defines at_mean_arrival when the SDC sources it. Once it exists, it is wrapped so that it still
+# makes its own choice, which the report lists, and hands the SDC sign-off's pin.
+set library_references {}
+proc take_signoff_references {args} {
+  if {[info procs ::at_mean_arrival] eq "" || [info procs ::library_at_mean_arrival] ne ""} {
+    return
+  }
+  rename ::at_mean_arrival ::library_at_mean_arrival
+  proc ::at_mean_arrival {clock} {
+    set own [::library_at_mean_arrival $clock]
+    set index [lsearch -exact $own -reference_pin]
+    dict set ::library_references $clock [expr {$index < 0 ? "none" : [get_full_name [lindex $own $index+1]]}]
+    if {![dict exists $::signoff_references $clock]} {
+      error "sign-off's constraints name no reference pin for $clock"
+    }
+    return [list -clock $clock -reference_pin [get_pins [dict get $::signoff_references $clock]]]
+  }
+}
+
 # PARASITICS AND CONSTRAINTS
 read_spef $env(SRAM_MARGIN_SPEF)
 set ::clock_tree_built 1
+trace add execution source leave take_signoff_references
 read_sdc $env(FUNC_SDC)
+trace remove execution source leave take_signoff_references
+if {[info procs ::library_at_mean_arrival] eq ""} {
+  puts "FAIL: $env(FUNC_SDC) sourced no at_mean_arrival, so its port budgets do not count from a reference pin"
+  exit 1
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
@@ -170,6 +232,16 @@ proc note_measure {title found} {
 note "SRAM corner margin, $check at $corner, functional mode, [file tail $env(SRAM_MARGIN_SPEF)] on\
 [file tail $env(SRAM_MARGIN_DB)], core period $env(CORE_PERIOD) ps"
 note "  [llength $sram_cells] SRAMs of [join $sram_names {, }], typical view only (estimate)"
+note "  port budgets from sign-off's reference pins ([file tail [file dirname $signoff_sdc]]/[file tail $signoff_sdc]):"
+dict for {clock pin} $signoff_references {
+  set own [expr {[dict exists $library_references $clock] ? [dict get $library_references $clock] : "not asked"}]
+  set late [get_property [get_pins $pin] arrival_max_rise]
+  set early [get_property [get_pins $pin] arrival_min_rise]
+  note [format "    %s: %s, arrival %.1f ps late, %.1f ps early" $clock $pin $late $early]
+  if {$own ne $pin} {
+    note "    $clock: the SDC library in this session would take $own"
+  }
+}
 note ""
 set present [measure]
 note_measure "present constraints (the SDC's own SRAM derates)" $present
