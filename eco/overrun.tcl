@@ -148,14 +148,15 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
 
 # THE OVERRUN REGISTER
-# A spare scan flop near busy. It stores overrun, and its QN gives the complement to the logic.
+# A spare scan flop near busy. It stores the complement of overrun, so that its QN, the only output of the
+# kit's scan flop, carries overrun itself. That net takes the RTL register's name, by which equivalence pairs a
+# register whose cell was renamed.
 set flop [take_spare {flop0 flop1} {*}[centre [dict get $registers busy]] busy]
-# Its output net takes the RTL register's name, by which equivalence pairs a register whose cell was renamed.
-set overrun_n [odb::dbNet_create $block u_ring.overrun]
-touch $overrun_n
-set next_state [new_net next]
-connect $flop QN $overrun_n
-connect $flop D $next_state
+set overrun [odb::dbNet_create $block u_ring.overrun]
+touch $overrun
+set next_state_n [new_net next_n]
+connect $flop QN $overrun
+connect $flop D $next_state_n
 
 # CLOCK
 # The flop leaves core_clk's tree for the ungated ring clock leaf of busy, dropped and error.
@@ -210,41 +211,42 @@ if {$best_link eq ""} {
 }
 lassign $best_link earlier later link
 connect $flop SI $link
-connect $later SI $overrun_n
+connect $later SI $overrun
 connect $flop SE [[$later findITerm SE] getNet]
 puts [format "chain link %s -> %s, %.1f um longer" [$earlier getName] [$later getName] [ord::dbu_to_microns $best_added]]
 
 # SET, CLEAR AND NEXT STATE
 # overrun_next = busy & write_access & class | not_reset & overrun & !(write_status & data_3), where class is
-# TABLE, INDEX, COMMAND or DATA0 to DATA15. A write access already holds the reset term.
+# TABLE, INDEX, COMMAND or DATA0 to DATA15, and the flop takes its complement. A write access already holds the
+# reset term.
 set low_23 [new_net low_23]
 place_gate or2 $low_23 [dict create A [tap low_nibble_2] B [tap low_nibble_3]]
 set low_class [new_net low_class]
-place_gate ao22 $low_class [dict create A1 [tap low_range] A2 [tap low_nibble_4] B1 [tap low_range] B2 $low_23]
+place_gate oa21 $low_class [dict create A1 [tap low_nibble_4] A2 $low_23 B [tap low_range]]
 set data_range [new_net data_range]
 place_gate inv $data_range [dict create A [tap not_data_range]]
 set class_write [new_net class_write]
 place_gate oa21 $class_write [dict create A1 $data_range A2 $low_class B [tap write_access]]
 set write_status [new_net write_status]
 place_gate and2 $write_status [dict create A [tap write_access] B [tap address_status]]
-set clear [new_net clear]
-place_gate and2 $clear [dict create A $write_status B [tap data_3]]
+set clear_n [new_net clear_n]
+place_gate nand2 $clear_n [dict create A $write_status B [tap data_3]]
 set keep [new_net keep]
-place_gate nor2 $keep [dict create A $overrun_n B $clear]
+place_gate and2 $keep [dict create A $overrun B $clear_n]
+set next_state [new_net next]
 place_gate ao22 $next_state [dict create A1 [tap busy] A2 $class_write B1 [tap not_reset] B2 $keep]
+place_gate inv $next_state_n [dict create A $next_state]
 
 # READ PATH
 # STATUS bit 3 reads 0 in the base, so overrun is ORed into the read data bit ahead of its ring output register.
 # The term takes the read data select, which a command word overrides, so that it equals the RTL's priority in
 # every state and not only in those that the ring can reach.
-set read_status_n [new_net read_status_n]
-place_gate nand2 $read_status_n [dict create A [tap read_select] B [tap address_status]]
-set read_overrun [new_net read_overrun]
-place_gate nor2 $read_overrun [dict create A $read_status_n B $overrun_n]
+set read_status [new_net read_status]
+place_gate and2 $read_status [dict create A [tap read_select] B [tap address_status]]
 set read_data [tap read_data_3]
 set read_data_new [new_net read_data_3]
 connect [dict get $registers ring_out_data_3] D $read_data_new
-place_gate or2 $read_data_new [dict create A $read_data B $read_overrun]
+place_gate ao22 $read_data_new [dict create A1 $read_status A2 $overrun B1 $read_data B2 $read_data]
 
 # SPARES USED
 set channel [open $env(ECO_SPARES_OUT) w]
