@@ -271,3 +271,65 @@ test or run that covers each case.
      - low
      - The DC series of clock gates is barred in the layout (``PNR_DONT_USE``): the enable setup is 42.9 ps. The tree now feeds the plain gate 60 ps higher, so at 1.2 GHz the path has six cells and +46.0 ps at SS (nine cells and +54.2 ps before); feeding the gate lower is open (record c7).
      - sign-off's clock gating checks at SS
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds ``STATUS.overrun`` to release 1.3's layout of each grade in the metal layers alone, with the
+base's spare cells. Its review looked for what the function, the spares and a metal-only change break. The rows
+name the test or run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The set term could miss one of the four address classes (``TABLE``, ``INDEX``, ``COMMAND``, ``DATA0`` to ``DATA15``) or take in another (``STATUS``, ``SCRATCH``, ``ID``, ``SNAP``, unused addresses, reads), and in the layout the decode is rebuilt from the base's nets by spare gates.
+     - high
+     - The interface states the classes, and the ring node's set term lists them. The ECO's taps are found by their truth tables over the ring node's registers, and equivalence compares the layout with the patched RTL.
+     - the bench's tables run (each class written while busy and while idle, the other addresses and reads while busy), ``make eco-mutants`` (78 of 78 mutants of the new lines killed), sign-off's equiv and rtl checks on the ECO layout
+   * - E2
+     - A set and a ring reset in one cycle, or a set and a clear: the bit could come out of a ring reset set, or a clearing write could set it.
+     - medium
+     - The ring reset clears every ring register and the node performs no access while in reset, so the reset wins. A set and a clear cannot meet, because one access is performed per frame and a ``STATUS`` write is never ignored. The layout's next state takes the reset term from the write access itself.
+     - the bench's ring reset run (resets timed onto the setting write and onto a set bit), the interface's "Requests that meet"
+   * - E3
+     - The bit across a core reset: it could be cleared with the core, or be set by writes that the core reset no longer holds off.
+     - medium
+     - Only the ring reset clears it. While the ring sees the core in reset the bit acts as in any other cycle, so a write is ignored, and sets it, only while busy is still set.
+     - the bench's tables run (14 core resets around a command with a write behind it, at least one held and one performed), the four-state reset simulation of the patched RTL
+   * - E4
+     - The overrun register is a ring register, but every spare flop hangs on ``core_clk``. Moving its clock pin could put it on a gated leaf, on a net that also feeds buffers (a trunk held to M5 to M7), or load a leaf so that the ring registers on it lose hold.
+     - high
+     - The flop joins the ungated leaf that clocks ``busy``, and the stage refuses a leaf that is gated or feeds anything but register clock pins. The rule report now classes trunks with the flow's own procedure, so a leaf that also fed a buffer would be held to M5 to M7 there too.
+     - ``make eco-check-spares`` (the used flop's clock is traced to ``ring_clk`` through buffers alone), ``make eco-check-clock-tree`` (the ring leaves' arrivals), ``make eco-ring-timing`` on sign-off's parasitics before and after, ``make eco-check-rules``, and the planted fault ``eco_trunk_layer``
+   * - E5
+     - A change of the flow or the RTL outside ``eco/`` would move the base, and the ECO would then start from a layout that was never taped out.
+     - high
+     - The RTL, bench and model changes are patches applied to copies; the stage checks the base's hashes before it starts and stops with a message that names the hash file.
+     - ``make base`` in every ECO run (release runs r10 and r11), the planted faults ``eco_base_hash_1100`` and ``eco_base_hash_1200``
+   * - E6
+     - A metal-only change that added, moved or resized a cell, or touched pins or outline, would need new base masks.
+     - high
+     - Sign-off's frozen check keeps ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against the base DEF, and the configuration's goals hold cells added, removed, moved and resized at 0. No ``except`` is listed.
+     - sign-off's frozen check and goals (record c8, release runs r10 and r11), the planted fault ``eco_frozen_resize`` (a spare swapped to its SLVT master)
+   * - E7
+     - The spare check of release 1.3 fails every used spare as untied, and a check that simply exempted them would pass a spare wired wrongly or an unlisted one taken off its tie net.
+     - medium
+     - The check reads the list of used spares: every listed pin must carry its listed net, and every unlisted spare must still be fully tied. The base's reach rule is not applied to the ECO; its reach over the unused kits is reported.
+     - ``make eco-check-spares``, the planted faults ``eco_spare_pin`` (one pin of the list changed) and ``eco_spare_untied`` (an unlisted buffer connected)
+   * - E8
+     - The new register on no chain would leave its logic untested by scan; on a chain, a chain check or test program that assumes release 1.3's lengths would break, and the floorplan check fails any spare on a chain.
+     - medium
+     - The flop joins chain 15 at the link of its leaf that it lengthens least. The chains are traced in the ECO netlist and flushed, the floorplan check allows a spare on a chain only when the list names it, and the integration notes give chain 15's new length (663) and inversion.
+     - ``make eco-scan-chains`` and ``make eco-scan-sim``, ``make eco-check-floorplan``, the planted faults ``eco_scan_join`` and ``eco_spare_chain``
+   * - E9
+     - Equivalence pairs registers by name, and the new register lives in a cell with a spare's name. Unpaired, the read data register that it feeds compared as different (sign-off) or undecided (our own check).
+     - medium
+     - The flop stores the complement, so that its QN net carries overrun, and that net bears the RTL register's name, by which sign-off pairs it. A first layout stored overrun with the complement on the named net: equiv passed and rtl failed on the register and the read data bit (record c8). Our own check compares a copy of the netlist in which the cell bears the synthesized register's name and two inverters turn the stored complement back, since the equivalence tool pairs no free register with its complement. A layout that took the read access without the command word's priority differed from the RTL in unreachable states, and the read term now takes the read data select.
+     - sign-off's equiv and rtl checks, ``make eco-equiv``

@@ -122,10 +122,34 @@ Scan
 
 Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The chain lengths are in the stitch report of each run. ASAP7's scan flop has only an inverted output, so a chain with an odd number of flops inverts. ``scan_en`` must be low in functional operation.
 
+From release 1.4 the overrun register, a spare flop that the ECO joined to chain 15, lies on that chain. The chain lengths of release 1.4 are those of the ECO layout as traced in its netlist (``make eco-scan-chains``), the same in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverts
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - ``core_clk``
+     - 985
+     - yes
+   * - 2, 5, 8, 11, 14
+     - ``core_clk``
+     - 986
+     - no
+   * - 15
+     - ``ring_clk``
+     - 663 (662 in release 1.3)
+     - yes (no in release 1.3)
+
+The overrun flop sits between ``acknowledge_seen`` and ``busy`` (1.1 GHz) and between ``ring_out_data[13]`` and ``acknowledge_seen`` (1.2 GHz). A test program for release 1.3's chain 15 shifts one bit short and reads it inverted.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
+From release 1.4 the views come from the ECO layout of each grade: ``make eco-handoff`` (``GRADE=1200`` for the 1.2 GHz grade) writes and checks them in ``build/eco/handoff`` and ``build/1200/eco/handoff`` in the same way, and also compares the abstract with the base's, which must be equal, pins and pin order included. ``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
 
 .. list-table::
    :header-rows: 1

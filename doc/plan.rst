@@ -670,6 +670,210 @@ Both are rebuilt byte for byte from the release commit with ``THREADS=8``: the t
 router's results, while the build folder's path enters neither product. ``make signoff`` runs ``make base``, so a
 release run that does not rebuild the base fails.
 
+Release 1.4: the overrun bit as a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS`` bit 3, overrun (specified in the interface, Registers), to release 1.3's layout of
+each grade in the metal layers alone. Release 1.3's RTL, bench, model and scripts stay as they are, so that
+``make base`` rebuilds each grade's base to the hashes above. Everything that belongs to the change is in
+``eco/``:
+
+- ``rtl.patch``, ``model.patch`` and ``bench.patch``, which ``make eco-sources`` applies, without fuzz or offset,
+  to copies under ``build/eco/src`` (``build/1200/eco/src``);
+- ``overrun.tcl``, the ECO stage on the base database, and ``find_taps.py``, which finds the nets that it taps;
+- ``spares_used_1100.txt`` and ``spares_used_1200.txt``, the spares that the stage used, written by the stage
+  (``make eco-spares-record``) and committed with it;
+- the sign-off configurations ``signoff/tredegar_sre_eco.toml`` and ``signoff/tredegar_sre_1200_eco.toml``.
+
+The patched RTL is synthesized by the unchanged synthesis script (``make eco-synth``). That netlist is never laid
+out: it is the reference against which equivalence judges the ECO layout.
+
+Taps
+^^^^
+
+The base's net names are the synthesis tool's own, and the two grades' netlists differ, so the stage names no
+net. ``find_taps.py`` reads the base DEF and the cells' Liberty functions, takes the ring node's registers
+(their stored value, the complement of QN) and ports as variables, and evaluates every net within eight cells of
+them whose support lies among them. A tap is the net whose truth table equals the term below; of several, the
+one whose driver lies nearest to ``busy``. Before that it confirms the variables' polarity: the data pin of
+``command_open`` must be ``take_command``. The structural taps are pins of named registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Function
+     - 1.1 GHz
+     - 1.2 GHz
+   * - write_access
+     - a write performed at this node (valid, command open, out of reset, hop count zero, write)
+     - ``_20999_``
+     - ``_18329_``
+   * - read_select
+     - a read performed at this node while no command word is taken, the read data select
+     - ``_23000_``
+     - ``_22932_``
+   * - busy
+     - busy
+     - ``_23134_``
+     - ``_37743_``
+   * - not_data_range
+     - address not 0x10 to 0x1F
+     - ``net63770``
+     - ``net54062``
+   * - low_range
+     - address 0x00 to 0x0F
+     - ``_21564_``
+     - ``_18317_``
+   * - low_nibble_2, 3, 4
+     - address bits 3:0 equal 2, 3, 4
+     - ``_21671_``, ``_21573_``, ``_21741_``
+     - ``_21573_``, ``_21477_``, ``_21643_``
+   * - address_status
+     - address 0x05
+     - ``_23143_``
+     - ``_18324_``
+   * - not_reset
+     - the ring node out of reset
+     - ``net62959``
+     - ``net52901``
+   * - data_3
+     - ``ring_in_data[3]`` behind its input buffers
+     - ``net62684``
+     - ``net52646``
+   * - read_data_3
+     - data pin of ``u_ring.ring_out_data[3]``
+     - ``_23247_``
+     - ``_23083_``
+   * - overrun_clock, scan_enable
+     - clock and scan enable pins of ``u_ring.busy``
+     - ``clknet_leaf_1_ring_clk``, ``net64342``
+     - ``clknet_leaf_5_ring_clk``, ``net54371``
+
+Logic
+^^^^^
+
+The kit's scan flop has only an inverted output, and the flop stores the complement of overrun, so that its QN
+net carries overrun itself. That net bears the RTL register's name, ``u_ring.overrun``, by which sign-off's
+equivalence pairs a register in a cell of another name. Eleven gates make the next state and the read path:
+
+- class write: ``write_access & (!not_data_range | low_range & (low_nibble_4 | low_nibble_2 | low_nibble_3))``,
+  on an OR2, two OA21 and an inverter;
+- not clear: ``!(write_access & address_status & data_3)``, on an AND2 and a NAND2;
+- keep: ``overrun & !clear``, an AND2;
+- next state: ``busy & class_write | not_reset & keep``, an AO22, and its complement, an inverter, into the
+  flop. A write access already holds the reset term, so a reset clears the register, and a set and a clear never
+  meet;
+- read: ``read_data_3 | read_select & address_status & overrun``, on an AND2 and an AO22 (both of whose second
+  pair of inputs take ``read_data_3``) ahead of the ring output register of bit 3. The read select, not the read
+  access, is tapped because a command word takes priority in the RTL: with the read access alone the layout
+  differed from the RTL in states that the ring never reaches but equivalence compares.
+
+A first layout stored overrun itself, with the complement on the named net. Sign-off's equiv check passed on
+it, and its rtl check, which pairs the named net with the RTL register, failed on ``overrun`` and on bit 3 of the
+read data (record c8).
+
+Each gate takes the nearest unused spare of its role to the mean place of the cells that drive its inputs, and
+the flop the nearest spare flop to ``busy``. Each grade uses 12 spares, from three kits at 1.1 GHz and five at
+1.2 GHz. ``eco/spares_used_1100.txt`` and ``eco/spares_used_1200.txt`` give every pin's net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output net
+     - Cell
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``u_ring.overrun`` (QN)
+     - SDFHx1
+     - ``spare_k018_flop1``
+     - ``spare_k018_flop1``
+   * - ``eco_overrun_low_23``
+     - OR2x2
+     - ``spare_k057_or2``
+     - ``spare_k056_or2``
+   * - ``eco_overrun_low_class``
+     - OA21x2
+     - ``spare_k057_oa21``
+     - ``spare_k056_oa21``
+   * - ``eco_overrun_data_range``
+     - INVx1
+     - ``spare_k057_inv0``
+     - ``spare_k056_inv0``
+   * - ``eco_overrun_class_write``
+     - OA21x2
+     - ``spare_k054_oa21``
+     - ``spare_k012_oa21``
+   * - ``eco_overrun_write_status``
+     - AND2x2
+     - ``spare_k057_and2``
+     - ``spare_k056_and2``
+   * - ``eco_overrun_clear_n``
+     - NAND2x1
+     - ``spare_k057_nand2``
+     - ``spare_k057_nand2``
+   * - ``eco_overrun_keep``
+     - AND2x2
+     - ``spare_k018_and2``
+     - ``spare_k018_and2``
+   * - ``eco_overrun_next``
+     - AO22x1
+     - ``spare_k018_ao22``
+     - ``spare_k057_ao22``
+   * - ``eco_overrun_next_n``
+     - INVx1
+     - ``spare_k018_inv1``
+     - ``spare_k057_inv1``
+   * - ``eco_overrun_read_status``
+     - AND2x2
+     - ``spare_k054_and2``
+     - ``spare_k012_and2``
+   * - ``eco_overrun_read_data_3``
+     - AO22x1
+     - ``spare_k057_ao22``
+     - ``spare_k054_ao22``
+
+Clock and scan
+^^^^^^^^^^^^^^
+
+The spare flop's clock pin moves from its ``core_clk`` leaf onto the leaf that clocks ``busy``
+(``clknet_leaf_1_ring_clk`` at 1.1 GHz, ``clknet_leaf_5_ring_clk`` at 1.2 GHz). The stage checks that the net
+is fed from ``ring_clk`` through buffers alone and loads nothing but register clock pins, so no trunk changes
+class or layer. ``busy`` is the register that the set term reads most, and on its own leaf the two have no skew
+between them. The staging and snapshot leaves lie behind clock gates and were not candidates.
+
+The flop joins the ring chain, chain 15, at the link between two flops of the same leaf that it lengthens
+least: ``acknowledge_seen`` to ``busy`` at 1.1 GHz, 21.5 um longer, and ``ring_out_data[13]`` to
+``acknowledge_seen`` at 1.2 GHz, 8.6 um. Its scan enable is the later flop's. Chain 15 grows from 662 to 663
+flops and, since every scan flop inverts, now inverts. Joining keeps the block's scan coverage: left tied, the
+register would be neither set nor observed by scan, and the eleven gates' faults would be untestable.
+
+Routing
+^^^^^^^
+
+Every net whose pins change loses its wires: the taps, the ECO's new nets, the two clock leaves, the chain link,
+the scan enable net and the kits' tie nets (30 nets at 1.1 GHz, 31 at 1.2 GHz). An incremental global route and
+a detailed route lay them again; the router touches no other net. No cell is added, removed, moved or resized.
+The stage, with the finish stage and the GDS, takes about three minutes a grade and repeats byte for byte at
+``THREADS=8``.
+
+What the ECO teaches the spare plan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Every spare flop hangs on ``core_clk``. A ring register needed its clock pin moved onto a ring leaf, which
+  works only where an ungated ring leaf passes close by. The next base should place some spare flops on each
+  clock's ungated leaves, in the control region at least.
+- One state bit used three AND2, two OA21, two AO22, two inverters, an OR2 and a NAND2. The kits ran out of
+  AND2 and of the and-or cells before anything else, and no XOR2, NOR2 or buffer was needed. A kit with two
+  AND2 and two of each and-or cell would have held most of the change in one kit; the choice by distance spread it
+  over three and five kits.
+- The read path ends at a port register by the ring pins, 23 um from the nearest kit at 1.1 GHz. Kits beside
+  the port registers of the ring and the egress would shorten such nets.
+- Reach over the kits left unused: at most 29.0 um (1.1 GHz, 59 kits) and 28.7 um (1.2 GHz, 58 kits), 12.8 and
+  12.9 um on average (the spare check with the used-spare list). The 30 um limit stays a rule of the base.
+- The synthesis tool's net names differ between the grades, so a change must find its taps by function; the
+  ring node's decode offered every term needed, in both grades.
+
 Verification
 ------------
 

@@ -103,3 +103,4 @@ eco-picture: $(ECO_FLOW)/final.gds
 	  $(CELL_LEFS) $(MACRO_LEFS)
 	@$(KLAYOUT) -zz -rd gds=$(ECO_FLOW)/final.gds -rd png=$(ECO_FLOW)/reports/layout.png -rd width=1200 -rd height=600 \
 	  -r scripts/layout_picture.py > $(ECO_FLOW)/logs/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/picture.log; exit 1; }
+	@python3 scripts/unit_picture.py $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/units.png $(CELL_LEFS) $(MACRO_LEFS)
