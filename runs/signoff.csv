@@ -31,3 +31,35 @@ tredegar_sre_1200,setup_slack_ns,0.015301
 tredegar_sre_1200,synth_cells,41816
 tredegar_sre_1200,timed_endpoints,83425
 tredegar_sre_1200,wire_length_um,1.09859e+06
+tredegar_sre_1200_eco,bench_beats_per_cycle,1
+tredegar_sre_1200_eco,bench_latency_cycles,8
+tredegar_sre_1200_eco,cell_area_um2,9515.7
+tredegar_sre_1200_eco,core_area_um2,68211.1
+tredegar_sre_1200_eco,die_area_um2,70627.9
+tredegar_sre_1200_eco,excepted_endpoints,34468
+tredegar_sre_1200_eco,exceptions,14
+tredegar_sre_1200_eco,hold_slack_ns,0.007593
+tredegar_sre_1200_eco,latency_spread_cycles,0
+tredegar_sre_1200_eco,max_delays_ns,14.833
+tredegar_sre_1200_eco,period_ns,0.833
+tredegar_sre_1200_eco,power_mw,129.202
+tredegar_sre_1200_eco,setup_slack_ns,0.015328
+tredegar_sre_1200_eco,synth_cells,41816
+tredegar_sre_1200_eco,timed_endpoints,83430
+tredegar_sre_1200_eco,wire_length_um,1.09904e+06
+tredegar_sre_eco,bench_beats_per_cycle,1
+tredegar_sre_eco,bench_latency_cycles,8
+tredegar_sre_eco,cell_area_um2,9521.45
+tredegar_sre_eco,core_area_um2,68211.1
+tredegar_sre_eco,die_area_um2,70627.9
+tredegar_sre_eco,excepted_endpoints,34468
+tredegar_sre_eco,exceptions,14
+tredegar_sre_eco,hold_slack_ns,0.00809
+tredegar_sre_eco,latency_spread_cycles,0
+tredegar_sre_eco,max_delays_ns,14.909
+tredegar_sre_eco,period_ns,0.909
+tredegar_sre_eco,power_mw,118.508
+tredegar_sre_eco,setup_slack_ns,0.069893
+tredegar_sre_eco,synth_cells,41769
+tredegar_sre_eco,timed_endpoints,83430
+tredegar_sre_eco,wire_length_um,1.09545e+06
