@@ -187,7 +187,7 @@ $(ECO_CHECKS)/handoff_%_budgets.rpt: scripts/compare_budgets.py \
 	  if [ $$status -ne 0 ]; then rm -f $@.tmp; exit 1; fi
 	@mv $@.tmp $@
 
-eco-handoff: $(ECO_HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(ECO_CHECKS)/handoff_$(mode)_budgets.rpt)
+eco-handoff: $(ECO_HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(ECO_CHECKS)/handoff_$(mode)_budgets.rpt) $(ECO_BASE_LEF)
 	@echo hand-off check of $(TOP) from $(ECO_DB)
 	@DATABASE=$(ECO_DB) HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(PNR_RUN) scripts/check_handoff.tcl \
 	> $(ECO_CHECKS)/check_handoff.log 2>&1; status=$$?; \

@@ -6,6 +6,7 @@ ECO_BUILD ?= $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_RTL_DIR = $(ECO_SRC)/rtl
 ECO_RTL_SOURCES = $(patsubst $(RTL_DIR)/%,$(ECO_RTL_DIR)/%,$(RTL_SOURCES))
+ECO_SOURCES = $(ECO_SRC)/sources.key
 ECO_SYNTH_BUILD = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_BUILD)/synth.v
 ECO_FLOW = $(ECO_BUILD)/flow

@@ -7,7 +7,6 @@
 # release does not change.
 ECO_PATCHES = eco/rtl.patch eco/model.patch $(wildcard eco/bench.patch)
 ECO_SOURCE_FILES = $(shell find rtl model tb -type f | LC_ALL=C sort) $(ECO_PATCHES) eco/function.mk
-ECO_SOURCES = $(ECO_SRC)/sources.key
 ECO_SRC_SCRATCH = $(abspath $(ECO_SRC)).tmp
 
 $(ECO_BUILD)/sources.key: FORCE
