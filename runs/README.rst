@@ -296,3 +296,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,516
      - `r9/record.rst`
+   * - c8
+     - c3a2e42
+     - release 1.4's ECO of both grades, sign-off with ``--record``, SIGNOFF PASS
+     - +69.9 and +15.3 (est.)
+     - 0
+     - +8.1 and +7.6 (est.)
+     - 0
+     - 0
+     - 9,521 and 9,516
+     - `c8/record.rst`
