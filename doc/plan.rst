@@ -670,6 +670,19 @@ Both are rebuilt byte for byte from the release commit with ``THREADS=8``: the t
 router's results, while the build folder's path enters neither product. ``make signoff`` runs ``make base``, so a
 release run that does not rebuild the base fails.
 
+Release 1.4 keeps these base layers and changes the metal layers only. A later metal-only change starts from
+release 1.4's final layouts, whose DEFs have these SHA-256 hashes (release runs r10 and r11, equal to record c8's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Final DEF of release 1.4 (SHA-256)
+   * - 1.1 GHz
+     - ``8034aa8f67696fbd80a0dfb42367713f2491bda15cf39b1f80749f3554d2726d``
+   * - 1.2 GHz
+     - ``8fd38ab4899d8a8f9681df3739020f2aa9c010faab76d784634d5bbeae04e1ea``
+
 Release 1.4: the overrun bit as a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -770,8 +783,8 @@ equivalence pairs a register in a cell of another name. Eleven gates make the ne
   differed from the RTL in states that the ring never reaches but equivalence compares.
 
 A first layout stored overrun itself, with the complement on the named net. Sign-off's equiv check passed on
-it, and its rtl check, which pairs the named net with the RTL register, failed on ``overrun`` and on bit 3 of the
-read data (record c8).
+it, and its rtl check failed on ``overrun`` and on bit 3 of the read data, as if it paired the named net with
+the RTL register (record c8).
 
 Each gate takes the nearest unused spare of its role to the mean place of the cells that drive its inputs, and
 the flop the nearest spare flop to ``busy``. Each grade uses 12 spares, from three kits at 1.1 GHz and five at
@@ -852,8 +865,10 @@ Routing
 ^^^^^^^
 
 Every net whose pins change loses its wires: the taps, the ECO's new nets, the two clock leaves, the chain link,
-the scan enable net and the kits' tie nets (30 nets at 1.1 GHz, 31 at 1.2 GHz). An incremental global route and
-a detailed route lay them again; the router touches no other net. No cell is added, removed, moved or resized.
+the scan enable net and the kits' tie nets (31 nets at 1.1 GHz, 33 at 1.2 GHz). An incremental global route and
+a detailed route lay them again. Sign-off's frozen check counts 33 and 35 rerouted nets: the detailed router also
+relaid two untouched nets beside them in each grade: ``_00264_`` and ``net62686`` at 1.1 GHz, ``_22854_`` and
+the ring clock trunk ``clknet_leaf_0_ring_clk`` at 1.2 GHz, which the rule report still finds on M5 to M7. No cell is added, removed, moved or resized.
 The stage, with the finish stage and the GDS, takes about three minutes a grade and repeats byte for byte at
 ``THREADS=8``.
 
@@ -869,8 +884,11 @@ What the ECO teaches the spare plan
   over three and five kits.
 - The read path ends at a port register by the ring pins, 23 um from the nearest kit at 1.1 GHz. Kits beside
   the port registers of the ring and the egress would shorten such nets.
-- Reach over the kits left unused: at most 29.0 um (1.1 GHz, 59 kits) and 28.7 um (1.2 GHz, 58 kits), 12.8 and
-  12.9 um on average (the spare check with the used-spare list). The 30 um limit stays a rule of the base.
+- Reach over the kits left unused: at most 29.0 um (1.1 GHz, 58 kits) and 33.6 um (1.2 GHz, 56 kits, at a
+  counter register), 12.9 and 13.7 um on average (the spare check with the used-spare list, release runs r10 and
+  r11). At 1.2 GHz the change took five kits, and a cell of the counters is now farther than 30 um from a kit
+  that is left. The 30 um limit stays a rule of the base; the next base should keep it over the kits that a
+  change of the ring node would leave.
 - The synthesis tool's net names differ between the grades, so a change must find its taps by function; the
   ring node's decode offered every term needed, in both grades.
 

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``.
+Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``. From release 1.4, ``make signoff`` rebuilds the base of release 1.3, applies the ECO and signs off the ECO configuration of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Release run
      - Layout
      - What changed
+   * - 1.4
+     - 80fc442
+     - r10 (1.1 GHz), r11 (1.2 GHz)
+     - release 1.3's base layers, byte for byte; metal layers changed by the ECO
+     - ``STATUS`` bit 3, overrun, as a metal-only ECO with the base's spare cells in both grades; the ECO configurations with a frozen check against release 1.3's final DEF; the SRAM margin analysis counts port budgets from sign-off's reference pins
    * - 1.3
      - dc9854a
      - r8 (1.1 GHz), r9 (1.2 GHz)

@@ -306,3 +306,23 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,521 and 9,516
      - `c8/record.rst`
+   * - r10
+     - 80fc442
+     - release 1.4, 1.1 GHz grade, the ECO layout, SIGNOFF PASS with ``--release``
+     - +69.9 (est.)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,521
+     - `r10/record.rst`
+   * - r11
+     - 80fc442
+     - release 1.4, 1.2 GHz grade, the ECO layout, SIGNOFF PASS with ``--release``
+     - +15.3 (est.)
+     - 0
+     - +7.6 (est.)
+     - 0
+     - 0
+     - 9,516
+     - `r11/record.rst`

@@ -22,7 +22,7 @@ spare flop with the RTL register through the named net, which carried the comple
 complement, with an inverter after the next-state AO22 and the keep and read terms on AND2
 and AO22 cells, so that QN carries overrun. Equiv and rtl then passed on a trial layout, and our own equivalence
 of the ECO netlist failed as INCONCLUSIVE until its copy of the netlist turned the stored complement back with
-two inverters (``scripts/eco_register_names.py``); eqcheck then proved it in about ten seconds. An earlier
+two inverters (``scripts/eco_register_names.py``); the equivalence tool then proved it in about ten seconds. An earlier
 layout had tapped the read access for the read path, and sign-off's equiv check failed on
 ``u_ring.ring_out_data[3]`` in states that the ring never reaches (a command word and a data word in one cycle);
 the read path now taps the read data select. Before either, with the flop's output net named ``eco_overrun_*``,
@@ -77,7 +77,7 @@ Own checks
 
 On both ECO layouts every own check passed: the floorplan and chain check (chain 15 holds the used flop, 663
 flops), the spare check against the list (12 used spares, 42 pins, the flop's clock traced to ``ring_clk``,
-the other 781 spares tied; reach over the unused kits 29.0 / 28.7 um), the rule report (229 / 232 trunks, none
+the other 781 spares tied; reach over the 58 and 56 unused kits 29.0 and 33.6 um), the rule report (229 / 232 trunks, none
 off M5 to M7), the clock tree check (1.1 GHz: 271.7 to 342.2 ps, skew 70.4 ps, port register window 22.7 ps,
 as release 1.3), the SLVT share (5.9% / 8.3%), equivalence, the scan shift through 16 chains, the four-state
 reset simulation of the patched RTL, ``make eco-mutants`` (78 of 78 killed) and the hand-off views with an
