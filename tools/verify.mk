@@ -69,3 +69,29 @@ reset-x:
 	$(abspath tb/reset_x_tb.sv) --top reset_x_tb > sim.log 2>&1; status=$$?; \
 	grep -h -m 10 '^unknown\|^core has' sim.log; grep -h 'RESET X' sim.log || tail -20 sim.log; \
 	grep -q 'RESET X PASS' sim.log || status=1; exit $$status
+
+# EQUIVALENCE OF TWO VERSIONS OF ONE MODULE
+# $(call module_equiv,FOLDER,TOP,GOLDEN SOURCES,CANDIDATE SOURCES[,VERDICT]) writes the golden as a reference from
+# its RTL, synthesizes the candidate with its stages as hints, and has eqcheck compare them from one cycle of the
+# module's reset (MODULE_EQUIV_RESET, on clock MODULE_EQUIV_CLOCK). The verdict is equivalent, different or open,
+# and the call fails unless it is VERDICT (equivalent by default), so that a control copy can require a difference.
+MODULE_EQUIV_JOB ?= tools/equiv_module.yaml
+MODULE_EQUIV_CLOCK ?= clk
+MODULE_EQUIV_RESET ?= rst
+MODULE_EQUIV_THREADS ?= 4
+define module_equiv
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@$(SYNTH) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	--findings $(1)/in/findings.txt -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
+	|| { tail -20 $(1)/reference.log; exit 1; }
+	@$(SYNTH) --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	--threads $(MODULE_EQUIV_THREADS) --same-polarity --stages $(1)/in/stages -o $(1)/in/netlist.v $(4) \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@sed -e 's|@TOP@|$(2)|' -e 's|@CLOCK@|$(MODULE_EQUIV_CLOCK)|' -e 's|@RESET@|$(MODULE_EQUIV_RESET)|' \
+	-e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' $(MODULE_EQUIV_JOB) > $(1)/job.yaml
+	@cd $(1) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	case $$? in 0) echo equivalent;; 1) echo different;; *) echo open;; esac > verdict; \
+	grep -h 'Found difference\|Verdict' run.log || tail -20 run.log; \
+	grep -qx $(or $(5),equivalent) verdict || { echo "verdict $$(cat verdict), expected $(or $(5),equivalent)"; exit 1; }
+endef
