@@ -1,4 +1,4 @@
-include flow/grade.mk tools/tools.mk flow/flow.mk tools/verify.mk flow/reports.mk
+include flow/grade.mk tools/tools.mk flow/flow.mk tools/verify.mk flow/reports.mk flow/boundary.mk tests/ring/ring.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
@@ -13,9 +13,14 @@ help:
 	@echo "GRADE=1200       any target for the 1.2 GHz grade, into build/1200 (default GRADE=1100, into build)"
 	@echo "make place       synthesis, floorplan, scan and placement into $(FLOW_BUILD)"
 	@echo "make signoff     the final layout, its hand-off views and own checks, the ECO base and the sign-off run"
+	@echo "make check-boundary  the hand-off abstract's pins, outline and stripe obstructions against release 1.4's"
+	@echo "make ring-test   the ring handshake test at the ports (ring-control, ring-mutant-equiv: its controls and proof)"
 	@echo "make handoff     the views for chip integration from the final layout into $(FLOW_BUILD)/handoff"
 	@echo "make ledger      every instance of the final layout in one class, as a table"
-	@echo "make check-spares  the spare cell kits of a stage (SPARES_STAGE, default placed): count, tie-off, padding, reach"
+	@echo "make check-spares  the spare cell kits of a stage (SPARES_STAGE, default placed): count, tie-off, padding, reach;"
+	@echo "                 SPARES_USED=FILE holds the spares that a metal-only change used to its list"
+	@echo "make check-ring-leaves  ring_clk leaf arrivals of the final layout at SS and FF, ring registers on ring leaves"
+	@echo "make ring-timing the ring_clk setup (SS) and hold (FF) of the final layout, on the sign-off run's parasitics"
 	@echo "make base        the ECO base (final database and DEF) of a grade, judged against flow/base_GRADE.sha256"
 	@echo "make sram-margin the SRAM paths' setup at SS and hold at FF under the kit's corner scales"
 	@echo "make macro-paths the worst setup (SS) and hold (FF) paths and how many touch an SRAM pin"
@@ -37,20 +42,21 @@ check-vt: place
 
 # FULL SIGN-OFF
 # The final layout of a grade, its hand-off views and own checks, the ECO base judged against its hashes, and the
-# sign-off run. SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The reports that read
-# the sign-off run's parasitics come after it.
-signoff: finish handoff check-floorplan check-clock-tree check-vt equiv scan-sim reset-x base
+# sign-off run. SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The ring timing and
+# the other reports that read the sign-off run's parasitics come after it.
+signoff: finish handoff check-boundary check-floorplan check-clock-tree check-ring-leaves check-vt equiv scan-sim \
+  reset-x base
 	$(MAKE) check-rules RULES_STAGE=final
 	$(MAKE) check-spares SPARES_STAGE=final
 	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) ledger macro-paths parasitics-compare power-split unit-picture picture
+	$(MAKE) ring-timing sram-margin ledger macro-paths parasitics-compare power-split unit-picture picture
 
 # CI
 # The 1.2 GHz grade builds the same RTL, so its bench, scan and reset simulations would repeat the 1.1 GHz
 # grade's. Its own configuration, layout through placement, checks, equivalence and early sign-off run.
-ci: bench place check-floorplan check-rules check-spares check-vt equiv scan-sim \
-  reset-x signoff-early
+ci: bench ring-test ring-control ring-mutant-equiv ring-equiv-control place check-floorplan check-rules check-spares \
+  check-vt equiv scan-sim reset-x signoff-early
 	$(MAKE) ci-grade GRADE=1200
 
 ci-grade: place check-floorplan check-rules check-spares check-vt equiv signoff-early

@@ -453,6 +453,8 @@ Other addresses read 0 and ignore writes. Unused register bits read 0.
 
 A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. Busy is taken as it stands in the ring cycle of the write's data word, so a write to ``COMMAND`` in the cycle in which busy clears is ignored too.
 
+A command that sets busy keeps it set at least through the data word of the next frame when a single idle cycle separates the two frames, at any ratio of the two clocks. If the command's data word is in ring cycle n, busy is set from cycle n+1 and clears in cycle n+4 at the earliest. The request leaves for the core at the end of cycle n, and its acknowledge passes a two-flop synchronizer on ``ring_clk`` before busy clears, which takes three ring edges at least. An acknowledge of an earlier command has always passed that synchronizer by cycle n, also after a reset of either domain, so it cannot end the new command. A core reset is the one exception: if the ring sees the core in reset in cycle n+1 or n+2, the command completes with dropped set and busy clears at the end of that cycle.
+
 An ignored write sets overrun in the cycle of its data word, whatever the data word holds, and a ``STATUS`` read in any later frame returns it. Writes to ``STATUS`` and ``SCRATCH`` are performed while busy is set. Neither they nor writes to ``ID``, the ``SNAP`` registers or unused addresses set overrun, and no read does. Writing ``STATUS`` with bit 3 set clears it, and so does a ring reset.
 
 A table command with ``TABLE = 3`` completes at once with error set, and with dropped set as well while the core is in reset. A table write stores the low bits of the staging words in the entry (39 bits of ``DATA0`` to ``DATA2``, 256 bits of ``DATA0`` to ``DATA15``, 128 bits of ``DATA0`` to ``DATA7``). A table read replaces all 16 staging words with the entry, zero above its width. A snapshot copies all seven counters at once into the ``SNAP`` registers.

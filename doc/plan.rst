@@ -687,19 +687,25 @@ Release 1.4: the overrun bit as a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 adds ``STATUS`` bit 3, overrun (specified in the interface, Registers), to release 1.3's layout of
-each grade in the metal layers alone. Release 1.3's RTL, bench, model and scripts stay as they are, so that
-``make base`` rebuilds each grade's base to the hashes above. Everything that belongs to the change is in
-``eco/``:
+each grade in the metal layers alone. Release 1.3's RTL, bench, model and scripts stayed as they were, so that
+``make base`` rebuilt each grade's base to the hashes above. The change lived in its own files, which release 2.0
+removed from head once it folded the patches into ``rtl/``, ``model/`` and ``tb/``. They stay at the release
+commit, 80fc442, from which ``doc/releases.rst`` says how each grade is rebuilt:
 
-- ``rtl.patch``, ``model.patch`` and ``bench.patch``, which ``make eco-sources`` applies, without fuzz or offset,
-  to copies under ``build/eco/src`` (``build/1200/eco/src``);
-- ``overrun.tcl``, the ECO stage on the base database, and ``find_taps.py``, which finds the nets that it taps;
-- ``spares_used_1100.txt`` and ``spares_used_1200.txt``, the spares that the stage used, written by the stage
-  (``make eco-spares-record``) and committed with it;
+- ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, which ``make eco-sources`` applied, without
+  fuzz or offset, to copies under ``build/eco/src`` (``build/1200/eco/src``);
+- ``eco/overrun.tcl``, the ECO stage on the base database, and ``eco/find_taps.py``, which finds the nets that it
+  taps;
+- ``eco/spares_used_1100.txt`` and ``eco/spares_used_1200.txt``, the spares that the stage used;
+- the make rules in ``eco/*.mk``, the scripts ``scripts/eco_*.py`` and ``scripts/scan_chains_traced.tcl``, and the
+  planted faults ``tests/cases/faults/eco_*.patch``;
 - the sign-off configurations ``signoff/tredegar_sre_eco.toml`` and ``signoff/tredegar_sre_1200_eco.toml``.
 
-The patched RTL is synthesized by the unchanged synthesis script (``make eco-synth``). That netlist is never laid
-out: it is the reference against which equivalence judges the ECO layout.
+The patched RTL was synthesized by the unchanged synthesis script (``make eco-synth``). That netlist was never
+laid out: it was the reference against which equivalence judged the ECO layout. The ring timing and ring leaf
+checks stay and run on each grade's final layout in ``make signoff`` (``make ring-timing`` and
+``make check-ring-leaves``), and so does the spare check's mode with a list of used spares (``SPARES_USED`` of
+``make check-spares``), which a planted fault runs.
 
 Taps
 ^^^^
@@ -788,7 +794,7 @@ the RTL register (record c8).
 
 Each gate takes the nearest unused spare of its role to the mean place of the cells that drive its inputs, and
 the flop the nearest spare flop to ``busy``. Each grade uses 12 spares, from three kits at 1.1 GHz and five at
-1.2 GHz. ``eco/spares_used_1100.txt`` and ``eco/spares_used_1200.txt`` give every pin's net.
+1.2 GHz. ``eco/spares_used_1100.txt`` and ``eco/spares_used_1200.txt`` at commit 80fc442 give every pin's net.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``. From release 1.4, ``make signoff`` rebuilds the base of release 1.3, applies the ECO and signs off the ECO configuration of the grade.
+Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``. In release 1.4, ``make signoff`` rebuilds the base of release 1.3, applies the ECO and signs off the ECO configuration of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,27 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - r1
      - new
      - first release
+
+Release 1.4
+-----------
+
+Signed off for both grades: runs r10 (1.1 GHz) and r11 (1.2 GHz) made one fresh clone of commit 80fc442, the
+release commit, and both gave SIGNOFF PASS with ``--release``. Their records came in later commits (d690194,
+f36fd5b and 8c7bb1a), which change records and documents only. Release 2.0 folded the change into the sources
+and took the ECO's patches, stage, lists of used spares, configurations and make rules out of head
+(``doc/plan.rst``, section Release 1.4), so a grade is rebuilt and signed off from a fresh clone at the release
+commit, with an empty build folder, one grade after the other where memory is short:
+
+.. code-block:: sh
+
+   git checkout 80fc442
+   make signoff THREADS=8 SIGNOFF_FLAGS=--release              # 1.1 GHz
+   make signoff GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release   # 1.2 GHz
+
+Each rebuilds the grade's release 1.3 base, which ``make base`` holds to ``flow/base_GRADE.sha256``, applies the
+ECO and runs the ECO configuration. The lock now holds release 1.4's bench and model, which release 1.4's commit
+keeps as patches in ``eco/`` beside release 1.3's ``tb/`` and ``model/``. The lock check therefore fails on that
+commit, and a checkout of release 1.4 passes it only with the lock as it stood before release 2.0.
 
 Release 1.3
 -----------

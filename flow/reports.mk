@@ -103,3 +103,50 @@ parasitics-compare: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/reports/sp
 .PHONY: power-split
 power-split:
 	@python3 scripts/power_split.py $(SIGNOFF_DIR)/power/instances.tsv | tee $(FLOW_BUILD)/reports/power_split.txt
+
+# RING CLOCK LEAVES
+# The ring_clk arrivals at every ring register of the final layout, late at SS and early at FF, by leaf net, on
+# the final stage's extraction. Every register of the ring node and its reset controller must hang on a ring_clk
+# leaf, and no other register but a spare flop.
+.PHONY: check-ring-leaves ring-timing
+ring_timing_libs_SS = $(SLOW_LIBS)
+ring_timing_libs_FF = $(FAST_LIBS)
+
+$(FLOW_BUILD)/reports/ring_leaves_%.txt: $(FLOW_BUILD)/final.odb FORCE
+	@mkdir -p $(dir $@) $(FLOW_BUILD)/logs
+	@echo ring_clk leaves at $* of $(FLOW_BUILD)/final.def
+	@RING_TIMING_VIEW=arrivals RING_TIMING_CORNER=$* RING_TIMING_DB=$(FLOW_BUILD)/final.odb \
+	RING_TIMING_LIBS="$(ring_timing_libs_$*)" RING_TIMING_SPEF=$(FLOW_BUILD)/final.spef RING_TIMING_REFERENCES= \
+	RING_TIMING_OUT=$@ $(PNR_RUN) scripts/ring_timing.tcl > $(FLOW_BUILD)/logs/ring_leaves_$*.log 2>&1; status=$$?; \
+	grep '^ring_clk leaf\|^ring_clk registers\| ungated\|^PASS\|^FAIL\|^Error' $(FLOW_BUILD)/logs/ring_leaves_$*.log; \
+	grep -q '^PASS' $(FLOW_BUILD)/logs/ring_leaves_$*.log || status=1; \
+	if [ $$status -ne 0 ]; then rm -f $@; fi; exit $$status
+
+check-ring-leaves: $(FLOW_BUILD)/reports/ring_leaves_SS.txt $(FLOW_BUILD)/reports/ring_leaves_FF.txt
+
+# RING CLOCK TIMING
+# Setup at SS and hold at FF of every ring_clk endpoint of the final layout, one corner a session, with the leaf
+# arrivals. The parasitics are sign-off's where RING_TIMING_SIGNOFF_DIR holds a run of the same DEF, and the ring
+# port budgets then count from sign-off's reference pins. A layout that sign-off has not seen is timed on the
+# final stage's extraction.
+RING_TIMING_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+
+$(FLOW_BUILD)/reports/ring_timing_%.txt: $(FLOW_BUILD)/final.odb FORCE
+	@mkdir -p $(dir $@) $(FLOW_BUILD)/logs
+	@spef=$(RING_TIMING_SIGNOFF_DIR)/parasitics/$*.spef; \
+	references=$(RING_TIMING_SIGNOFF_DIR)/timing/func/$*/effective.sdc; \
+	if cmp -s $(FLOW_BUILD)/final.def $(RING_TIMING_SIGNOFF_DIR)/layout/final.def && [ -f $$spef -a -f $$references ]; then \
+	  echo "ring_clk timing of $(FLOW_BUILD)/final.def on sign-off's parasitics in $(RING_TIMING_SIGNOFF_DIR)"; \
+	else \
+	  spef=$(FLOW_BUILD)/final.spef; references=; \
+	  echo "ring_clk timing of $(FLOW_BUILD)/final.def on the final stage's extraction (no sign-off run of it)"; \
+	fi; \
+	RING_TIMING_VIEW=paths RING_TIMING_CORNER=$* RING_TIMING_DB=$(FLOW_BUILD)/final.odb \
+	RING_TIMING_LIBS="$(ring_timing_libs_$*)" RING_TIMING_SPEF=$$spef RING_TIMING_REFERENCES=$$references \
+	RING_TIMING_OUT=$@ $(PNR_RUN) scripts/ring_timing.tcl > $(FLOW_BUILD)/logs/ring_timing_$*.log 2>&1; status=$$?; \
+	sed -n '/^ring_clk at/,$${/^  [^ ]*  *gated/!p}' $(FLOW_BUILD)/logs/ring_timing_$*.log; \
+	grep '^Error' $(FLOW_BUILD)/logs/ring_timing_$*.log; \
+	grep -q '^PASS' $(FLOW_BUILD)/logs/ring_timing_$*.log || status=1; \
+	if [ $$status -ne 0 ]; then rm -f $@; fi; exit $$status
+
+ring-timing: $(FLOW_BUILD)/reports/ring_timing_SS.txt $(FLOW_BUILD)/reports/ring_timing_FF.txt

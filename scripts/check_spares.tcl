@@ -233,9 +233,8 @@ foreach inst $spares {
   }
 }
 
-# A used flop has left the core clock for an ungated leaf of the ring clock, the domain of the register it
-# now holds.
-set used_clock_port ring_clk
+# A used flop hangs on an ungated leaf of the clock of the register that it now holds, which may be either.
+set used_clock_ports {core_clk ring_clk}
 set used_pins 0
 dict for {name listed} $used {
   set inst [$block findInst $name]
@@ -258,14 +257,24 @@ dict for {name listed} $used {
     if {$net_name ne $expected} {
       fault "used: $name/$pin is on $net_name, the list says $expected"
     }
-    if {$pin eq $spare_clock_pin && [has_class [$master getName] flop]} {
-      if {$net eq "NULL"} {
-        fault "used: clock pin $name/$pin has no net"
-      } elseif {[set reason [clock_fault $net $used_clock_port]] ne ""} {
-        fault "used: clock pin $name/$pin on $net_name is not ungated from $used_clock_port: $reason"
-      } else {
-        puts "used: clock pin $name/$pin on $net_name, ungated from $used_clock_port"
+    if {$pin ne $spare_clock_pin || ![has_class [$master getName] flop]} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      fault "used: clock pin $name/$pin has no net"
+      continue
+    }
+    set reasons {}
+    foreach port $used_clock_ports {
+      set reason [clock_fault $net $port]
+      if {$reason eq ""} {
+        puts "used: clock pin $name/$pin on $net_name, ungated from $port"
+        break
       }
+      lappend reasons "$port: $reason"
+    }
+    if {[llength $reasons] == [llength $used_clock_ports]} {
+      fault "used: clock pin $name/$pin on $net_name is on no ungated clock leaf ([join $reasons {; }])"
     }
   }
   foreach pin [dict keys $listed] {

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow clock_nets.tcl]
 
 set corner $env(RING_TIMING_CORNER)
@@ -14,22 +15,7 @@ if {$view ni {paths arrivals}} {
 }
 set references_file $env(RING_TIMING_REFERENCES)
 
-# PARASITICS
-# Without sign-off's parasitics of the layout, its DEF is extracted as the flow extracts (flow/parasitics.tcl),
-# once for both corners' sessions.
 set spef $env(RING_TIMING_SPEF)
-if {![file exists $spef] && $env(RING_TIMING_EXTRACT_DEF) ne ""} {
-  if {![file exists $env(RING_TIMING_EXTRACT_DEF)]} {
-    puts "FAIL: $env(RING_TIMING_EXTRACT_DEF) is missing"
-    exit 1
-  }
-  source [file join [file dirname [info script]] .. flow parasitics.tcl]
-  if {[catch {extract_spef $env(RING_TIMING_EXTRACT_DEF) $spef} message]} {
-    file delete $spef
-    puts "FAIL: extraction of $env(RING_TIMING_EXTRACT_DEF) failed: $message"
-    exit 1
-  }
-}
 foreach file [list $env(RING_TIMING_DB) $spef {*}$env(RING_TIMING_LIBS)] {
   if {![file exists $file]} {
     puts "FAIL: $file is missing"
@@ -264,6 +250,35 @@ if {![llength $all_values]} {
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $driver]
   }
 }
+
+# RING DOMAIN
+# ring_clk clocks the registers of the ring node and of its reset controller, and may clock spare flops. Every
+# other register is on core_clk. A ring register hung on a core_clk leaf, or on no clock, drops out of the
+# arrivals above unseen, so the registers are also counted by instance.
+set ring_units {u_ring u_ring_reset}
+set clocked {}
+foreach cell [all_registers -clock ring_clk -edge_triggered -cells] {
+  dict set clocked [get_full_name $cell] 1
+}
+set unit_registers 0
+set spare_flops 0
+foreach cell [all_registers -edge_triggered -cells] {
+  set name [get_full_name $cell]
+  if {[lindex [split $name .] 0] in $ring_units} {
+    incr unit_registers
+    if {![dict exists $clocked $name]} {
+      lappend faults "$name of the ring domain is not on a ring_clk leaf"
+    }
+  } elseif {[dict exists $clocked $name]} {
+    if {[string match $spare_pattern $name]} {
+      incr spare_flops
+    } else {
+      lappend faults "$name is on a ring_clk leaf outside the ring domain"
+    }
+  }
+}
+note [format "ring_clk registers: %d of %s, %d spare flops, %d in all" $unit_registers [join $ring_units " and "] \
+  $spare_flops [dict size $clocked]]
 
 # REPORT
 set report [open $env(RING_TIMING_OUT) w]

@@ -110,6 +110,44 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/spare_list.patch"
+command = "make check-spares SPARES_STAGE=final SPARES_USED=tests/cases/spares_used.txt"
+says = "spare_k001_inv0/A is on spare_k001_tie_lo, the list says spare_k002_tie_lo"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/ring_leaf.patch"
+command = "make check-ring-leaves"
+says = "of the ring domain is not on a ring_clk leaf"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/final.spef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/ring_hold.patch"
+command = "make ring-timing"
+says = "hold slack -"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/final.spef",
+]
+
+[[fault]]
 patch = "tests/cases/faults/base_hash.patch"
 command = "make base"
 says = "the ECO base differs from flow/base_1100.sha256"
@@ -164,4 +202,30 @@ needs = [
   "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
   "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
   "build/flow/final.gds", "build/flow/final.spef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/boundary_pin.patch"
+command = "make check-boundary"
+says = "pin in_valid moved from M4 0.000 139.536 0.084 139.560 to M4 0.000 139.584 0.084 139.608"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/handoff/tredegar_sre.lef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/boundary_stripe.patch"
+command = "make check-boundary"
+says = "reserved stripe on M7 at x 25.600 to 26.112 is missing from the abstract"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/handoff/tredegar_sre.lef",
 ]

@@ -110,6 +110,44 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/spare_list.patch"
+command = "make check-spares SPARES_STAGE=final SPARES_USED=tests/cases/spares_used.txt GRADE=1200"
+says = "spare_k001_inv0/A is on spare_k001_tie_lo, the list says spare_k002_tie_lo"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+]
+
+[[fault]]
+patch = "tests/cases/faults/ring_leaf.patch"
+command = "make check-ring-leaves GRADE=1200"
+says = "of the ring domain is not on a ring_clk leaf"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/final.spef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/ring_hold.patch"
+command = "make ring-timing GRADE=1200"
+says = "hold slack -"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/final.spef",
+]
+
+[[fault]]
 patch = "tests/cases/faults/base_hash.patch"
 command = "make base GRADE=1200"
 says = "the ECO base differs from flow/base_1200.sha256"
@@ -164,4 +202,30 @@ needs = [
   "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
   "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
   "build/1200/flow/final.gds", "build/1200/flow/final.spef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/boundary_pin.patch"
+command = "make check-boundary GRADE=1200"
+says = "pin in_valid moved from M4 0.000 139.536 0.084 139.560 to M4 0.000 139.584 0.084 139.608"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/handoff/tredegar_sre.lef",
+]
+
+[[fault]]
+patch = "tests/cases/faults/boundary_stripe.patch"
+command = "make check-boundary GRADE=1200"
+says = "reserved stripe on M7 at x 25.600 to 26.112 is missing from the abstract"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/handoff/tredegar_sre.lef",
 ]
