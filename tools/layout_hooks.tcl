@@ -25,3 +25,19 @@ proc hook_repair_options {} {
 proc hook_signoff_timing {} {
   set_joint_inputs 0
 }
+
+# CLOCK TREE ESTIMATES
+# laypnr's tree builder times wires by set_wire_rc unless extraction rules are named. With the wire value of M5 it
+# read the 1.1 GHz tree 48 ps short of extraction at the latest sink, and balanced its gated branches against
+# ungated ones that it had lengthened on purpose, which came out latest. With the kit's rules its estimate foretells
+# the extraction, for the tree and for the rest of the clock tree stage.
+proc hook_clock_tree_estimates {} {
+  set_extraction_rules_file $::env(KIT)/rcx_patterns.rules
+}
+
+# CLOCK TREE OPTIONS
+# Clock gates may be copied, each copy placed among the registers that it clocks, so that a gate of a thousand
+# registers spread over half the core no longer sets the tree's latency.
+proc hook_clock_tree_options {} {
+  return {-clone_clock_gates}
+}
