@@ -1,4 +1,5 @@
-include flow/grade.mk tools/tools.mk flow/flow.mk tools/verify.mk flow/reports.mk flow/boundary.mk tests/ring/ring.mk
+include flow/grade.mk tools/tools.mk flow/flow.mk tools/verify.mk flow/reports.mk flow/boundary.mk flow/clock_picture.mk \
+  tests/ring/ring.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
@@ -25,6 +26,7 @@ help:
 	@echo "make sram-margin the SRAM paths' setup at SS and hold at FF under the kit's corner scales"
 	@echo "make macro-paths the worst setup (SS) and hold (FF) paths and how many touch an SRAM pin"
 	@echo "make parasitics-compare  the hand-off SPEF of each corner against the sign-off run's, net by net"
+	@echo "make clock-sinks  the latest core_clk sinks and their clock paths (clock-picture: the tree with them marked)"
 	@echo "make unit-picture  the README's picture of the final layout, cells coloured by unit"
 
 # FUNCTION
@@ -50,7 +52,8 @@ signoff: finish handoff check-boundary check-floorplan check-clock-tree check-ri
 	$(MAKE) check-spares SPARES_STAGE=final
 	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) ring-timing sram-margin ledger macro-paths parasitics-compare power-split unit-picture picture
+	$(MAKE) ring-timing sram-margin ledger macro-paths parasitics-compare power-split unit-picture picture clock-sinks \
+	  clock-picture
 
 # CI
 # The 1.2 GHz grade builds the same RTL, so its bench, scan and reset simulations would repeat the 1.1 GHz

@@ -32,7 +32,9 @@ foreach iterm $sram_pins {
 puts "[llength $sram_pins] SRAM clock pins taken off core_clk"
 
 # CLOCK TREES
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+run_hook clock_tree_estimates
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  {*}[run_hook clock_tree_options]
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from an ungated net of core_clk that feeds

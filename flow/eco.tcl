@@ -33,6 +33,13 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_mar
   repair_round $eco_setup_margin $eco_hold_margin
   lappend rounds functional
 }
+# A round's reroute can detour a net that it touched, which the extraction then shows as a setup miss (a FIFO
+# read-data net at 1.2 GHz, -46.1 ps, record c9). Such a miss gets a second round on the new extraction, which
+# aims at the route stage's margin alone, so that it changes as little as it can.
+if {[worst_slack -max] < 0} {
+  repair_round $route_setup_margin $eco_hold_margin
+  lappend rounds functional
+}
 set functional_after [slacks]
 
 # SCAN SHIFT HOLD

@@ -333,7 +333,7 @@ check-spares: $(FLOW_BUILD)/$(SPARES_STAGE).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo spare cell check on $(SPARES_DEF)
 	@SPARES_DEF=$(SPARES_DEF) $(PNR_RUN) scripts/check_spares.tcl > $(FLOW_BUILD)/logs/check_spares.log 2>&1; \
-	status=$$?; sed -n '/^kits\|^master\|^tie-off\|^padding\|^distance\|^region\|^PASS\|^FAIL\|^Error\|^  /p' \
+	status=$$?; sed -n '/^kits\|^clocks\|^master\|^tie-off\|^padding\|^distance\|^region\|^PASS\|^FAIL\|^Error\|^  /p' \
 	  $(FLOW_BUILD)/logs/check_spares.log; grep -q '^PASS' $(FLOW_BUILD)/logs/check_spares.log || status=1; exit $$status
 
 CLOCK_STAGE ?= final
@@ -343,6 +343,21 @@ check-clock-tree: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	$(PNR_RUN) scripts/check_clock_tree.tcl \
 	> $(FLOW_BUILD)/logs/check_clock_tree.log 2>&1; status=$$?; \
 	sed -n '/^core_clk\|^port registers\|^PASS\|^FAIL\|^  [A-Za-z]/p' $(FLOW_BUILD)/logs/check_clock_tree.log; exit $$status
+
+# LATE CLOCK SINKS
+# The sinks of core_clk within CLOCK_SINKS_WINDOW ps of the latest at SS, on the clock tree check's extraction,
+# with the clock path of the first few, and a table of all of them for the clock tree picture.
+CLOCK_SINKS_WINDOW ?= 5
+CLOCK_SINKS_PATHS ?= 8
+.PHONY: clock-sinks
+clock-sinks: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	@test -f $(FLOW_BUILD)/check_clock_tree.spef || { echo "FAIL: no extraction, run make check-clock-tree first"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/reports
+	@CLOCK_DEF=$(FLOW_BUILD)/$(CLOCK_STAGE).def CLOCK_SPEF=$(FLOW_BUILD)/check_clock_tree.spef \
+	CLOCK_SINKS_WINDOW=$(CLOCK_SINKS_WINDOW) CLOCK_SINKS_PATHS=$(CLOCK_SINKS_PATHS) \
+	CLOCK_SINKS_OUT=$(FLOW_BUILD)/reports/clock_sinks.tsv $(PNR_RUN) scripts/clock_sinks.tcl \
+	> $(FLOW_BUILD)/logs/clock_sinks.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/clock_sinks.log; exit 1; }
+	@sed -n '/^core_clk/,$$p' $(FLOW_BUILD)/logs/clock_sinks.log
 
 # POWER FEED POINTS
 # Prints the [power] sources of the sign-off configuration from the final DEF.

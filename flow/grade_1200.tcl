@@ -18,7 +18,9 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set route_least_wns -83                  ;# ps
 
 # ECO
-# Both margins are kept. The ECO took g1 from +36.5 to +52.8 ps of setup and from -19.6 to +8.1 ps of hold
-# with 8.8% SLVT, so the 1.1 GHz grade's margins are reached or nearly so at 833 ps too.
-set eco_setup_margin 60                  ;# ps
+# The flow's ECO setup margin of 60 ps lies past what the routed layout of this grade reaches on
+# its SRAM address paths. Chasing it, the round changed 777 cells and rerouted 3,299 nets, and the reroute's
+# detours left setup at -55.6 ps (record c9). Release 2.0 holds this grade to at least +30 ps, so the round aims at
+# 40 ps. The hold margin is kept.
+set eco_setup_margin 40                  ;# ps
 set eco_hold_margin 8                    ;# ps

@@ -68,24 +68,29 @@ set timing_paths_per_unit 5
 # Kits for metal-only changes of the control logic, sized and placed in the design plan's spare cell section.
 # Roles and masters of one kit, besides its tie cell. The flops are the registers' own scan flop.
 set spare_kit {
-  flop0 SDFHx1_ASAP7_75t_L
-  flop1 SDFHx1_ASAP7_75t_L
-  inv0  INVx1_ASAP7_75t_L
-  inv1  INVx1_ASAP7_75t_L
-  nand2 NAND2x1_ASAP7_75t_L
-  nor2  NOR2x1_ASAP7_75t_L
-  and2  AND2x2_ASAP7_75t_L
-  or2   OR2x2_ASAP7_75t_L
-  ao22  AO22x1_ASAP7_75t_L
-  oa21  OA21x2_ASAP7_75t_L
-  xor2  XOR2x1_ASAP7_75t_L
-  buf   BUFx2_ASAP7_75t_L
+  flop0  SDFHx1_ASAP7_75t_L
+  flop1  SDFHx1_ASAP7_75t_L
+  inv0   INVx1_ASAP7_75t_L
+  inv1   INVx1_ASAP7_75t_L
+  nand2  NAND2x1_ASAP7_75t_L
+  nor2   NOR2x1_ASAP7_75t_L
+  and2a  AND2x2_ASAP7_75t_L
+  and2b  AND2x2_ASAP7_75t_L
+  or2    OR2x2_ASAP7_75t_L
+  ao22a  AO22x1_ASAP7_75t_L
+  ao22b  AO22x1_ASAP7_75t_L
+  oa21a  OA21x2_ASAP7_75t_L
+  oa21b  OA21x2_ASAP7_75t_L
+  xor2   XOR2x1_ASAP7_75t_L
+  buf    BUFx2_ASAP7_75t_L
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_pattern spare_k*               ;# every spare instance and tie net
 set spare_clock_pin CLK
+set spare_clocks {core_clk ring_clk}     ;# ungated clocks that a spare flop may hang on
+set spare_ring_kits 2                    ;# kits by the ring node whose flops take ring_clk
 set spare_pitch 36.0                     ;# um, kit grid over the core
-set spare_kits 61                        ;# kits that the grids give on this floorplan
+set spare_kits 67                        ;# kits by the ring node and the port registers and on the grids
 set spare_dense_regions {ingress action_table control egress}
 set spare_reach 30.0                     ;# um, most that a logic cell may lie from its nearest kit
 

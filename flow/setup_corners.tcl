@@ -54,19 +54,44 @@ proc read_extracted_parasitics {spef} {
 
 # SETUP AND HOLD REPAIR
 # Slew and setup are repaired with the hold buffers barred, as the kit leaves them, so that no HB cell serves as
-# a plain buffer, and hold with them freed. The router's setup repair also mends the hold misses that it finds and
-# takes its own moves back when hold ends worse, which plain buffers alone could not prevent (record c7), so hold
-# is repaired once ahead of setup too. An empty setup margin skips setup.
-proc repair_setup_and_hold {setup_margin hold_margin} {
+# a plain buffer, and hold with them freed. Barring the plain buffers in hold repair as well cost about 950 more
+# hold cells at 1.1 GHz (record c9), so they stay free there.
+# The router's setup repair also mends the hold misses that it finds and takes its own moves back when hold ends
+# worse, which plain buffers alone could not prevent (record c7), so hold is repaired once ahead of setup too. The
+# setup repair pads its own hold misses with plain buffers, since the HB cells are barred then, and it resizes HB
+# cells of the padding on its paths into plain buffers. Padding that is no longer an HB cell comes out again, and
+# the hold repair behind pads the same ends. An empty setup margin skips setup.
+proc hold_padding {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return $found
+}
+
+proc repair_hold {setup_margin hold_margin} {
   unset_dont_use $::hold_buffers
-  repair_timing -hold -setup_margin [expr {$setup_margin eq "" ? 0 : $setup_margin}] -hold_margin $hold_margin \
-    {*}[run_hook repair_options]
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[run_hook repair_options]
   set_dont_use $::hold_buffers
+}
+
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  repair_hold [expr {$setup_margin eq "" ? 0 : $setup_margin}] $hold_margin
   if {$setup_margin eq ""} {
     return
   }
   repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use $::hold_buffers
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[run_hook repair_options]
-  set_dont_use $::hold_buffers
+  set plain {}
+  dict for {name inst} [hold_padding] {
+    if {[[$inst getMaster] getName] ni $::hold_buffers} {
+      lappend plain $name
+    }
+  }
+  if {[llength $plain]} {
+    puts "[llength $plain] plain buffers of hold padding removed"
+    remove_buffers [get_cells $plain]
+  }
+  repair_hold $setup_margin $hold_margin
 }

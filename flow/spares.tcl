@@ -1,8 +1,10 @@
 # SPARE CELL KITS
-# Kits of spare cells for metal-only changes, placed on a grid over the core and on a second grid, of the pitch
-# over the square root of two, over the regions that hold control logic. A point on a macro moves to the nearest side of the macro that
-# leaves it in the core and off every other macro. Inputs go to the kit's own tie cell and outputs stay open.
-# The flops are clocked by core_clk ahead of the tree, so that the tree balances them like any register.
+# Kits of spare cells for metal-only changes, placed beside the ring node and the port registers, on a grid over
+# the core and on a second grid, of the pitch over the square root of two, over the regions that hold control
+# logic. A point on a macro moves to the nearest side of the macro that leaves it in the core and off every
+# other macro. Inputs go to the kit's own tie cell and outputs stay open. The flops are clocked ahead of the tree,
+# by ring_clk in the kits beside the ring node and by core_clk elsewhere, so that the tree balances them like any
+# register of their domain.
 
 proc spare_box_of {inst} {
   set box [$inst getBBox]
@@ -79,7 +81,74 @@ proc spare_grid {box pitch} {
   return $points
 }
 
-set candidates [spare_grid $core $spare_pitch]
+# Kits beside the ring node, at the mean place of the ring flops, one above the other.
+proc spare_centre {insts} {
+  set xs [lmap inst $insts {[$inst getBBox] xCenter}]
+  set ys [lmap inst $insts {[$inst getBBox] yCenter}]
+  list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+lassign [spare_centre $ring_flops] ring_x ring_y
+set anchors {}
+for {set kit 0} {$kit < $spare_ring_kits} {incr kit} {
+  lappend anchors [list $ring_x [expr {$ring_y + ($kit - ($spare_ring_kits - 1) / 2.0) * 2.16}]]
+}
+set ring_points [llength $anchors]
+
+# Kits beside the west and east port registers, the flops that the in_ and out_ ports reach through logic alone,
+# one at the mean place of each edge's northern and southern half.
+proc spare_port_flops {pattern forward} {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  dict values $found
+}
+set middle [expr {($core_y0 + $core_y1) / 2.0}]
+foreach {pattern forward} {in_* 1 out_* 0} {
+  set flops [spare_port_flops $pattern $forward]
+  foreach half {south north} {
+    set members [lmap inst $flops {
+      set y [ord::dbu_to_microns [[$inst getBBox] yCenter]]
+      expr {($half eq "south") == ($y < $middle) ? $inst : [continue]}
+    }]
+    if {[llength $members]} {
+      lappend anchors [spare_centre $members]
+    }
+  }
+}
+
+set candidates [concat $anchors [spare_grid $core $spare_pitch]]
 set die [$block getDieArea]
 set x_scale [expr {[ord::dbu_to_microns [$die xMax]] / $plan_width}]
 set y_scale [expr {[ord::dbu_to_microns [$die yMax]] / $plan_height}]
@@ -90,33 +159,42 @@ foreach name $spare_dense_regions {
   lappend candidates {*}[spare_grid $box [expr {$spare_pitch / sqrt(2.0)}]]
 }
 
-# Points that land within a third of a pitch of a kit already taken are dropped.
+# Grid points that land within a third of a pitch of a grid kit already taken are dropped. The kits by the ring
+# node and the port registers are kept apart from the grids, so that the count of kits does not hang on where the
+# registers were placed.
 set points {}
+set grid_points {}
 foreach point $candidates {
   set moved [spare_moved {*}$point]
   if {![llength $moved]} {
     continue
   }
   lassign $moved x y
+  set anchor [lsearch -exact $anchors $point]
+  if {$anchor >= 0} {
+    lappend points [list $x $y [expr {$anchor < $ring_points ? "ring_clk" : "core_clk"}]]
+    continue
+  }
   set near 0
-  foreach taken $points {
+  foreach taken $grid_points {
     if {hypot($x - [lindex $taken 0], $y - [lindex $taken 1]) < $spare_pitch / 3.0} {
       set near 1
       break
     }
   }
   if {!$near} {
-    lappend points [list $x $y]
+    lappend points [list $x $y core_clk]
+    lappend grid_points [list $x $y]
   }
 }
 
 # KITS
-set clock_net [$block findNet core_clk]
 set db [ord::get_db]
 set kit_index 0
 foreach point $points {
-  lassign $point x y
+  lassign $point x y clock
   set prefix [format "spare_k%03d" $kit_index]
+  set clock_net [$block findNet $clock]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
   foreach iterm [$tie getITerms] {
@@ -154,5 +232,6 @@ foreach point $points {
   incr kit_index
 }
 global_connect
-puts [format "%d spare kits of %d cells, pitch %.1f um, %d dense regions" $kit_index \
-  [expr {[llength $spare_kit] / 2 + 1}] $spare_pitch [llength $spare_dense_regions]]
+puts [format "%d spare kits of %d cells, %d by the ring node and %d by the port registers, pitch %.1f um, %d dense regions" \
+  $kit_index [expr {[llength $spare_kit] / 2 + 1}] [llength [lsearch -all -index 2 $points ring_clk]] [expr {[llength $anchors] - $ring_points}] $spare_pitch \
+  [llength $spare_dense_regions]]

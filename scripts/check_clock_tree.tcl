@@ -42,7 +42,7 @@ if {$routed} {
 }
 
 # LIMITS
-set max_insertion 350.0
+set max_insertion 330.0                 ;# release 2.0's target, inside the 350 ps budget
 set max_skew 80.0
 set max_port_offset 30.0
 
@@ -69,7 +69,13 @@ foreach inst [$block getInsts] {
     lappend macro_pins $pin
   }
 }
-set sinks [concat $sinks $macro_pins]
+# The register list may hold the SRAM clock pins already.
+set names [lmap pin $sinks {get_full_name $pin}]
+foreach pin $macro_pins {
+  if {[get_full_name $pin] ni $names} {
+    lappend sinks $pin
+  }
+}
 
 proc arrival {pin side} {
   set value [get_property $pin arrival_${side}_rise]

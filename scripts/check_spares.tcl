@@ -140,7 +140,7 @@ if {$used_mode} {
 # CLOCK SOURCE
 # Walks back from a flop's clock net to the port. Only cells with one signal input are passed, so a clock gate
 # or any other logic on the way stops the walk. Results are kept per net, since the spares share leaf nets.
-set clock_port core_clk
+set spare_flops_on [dict create {*}[concat {*}[lmap port $spare_clocks {list $port 0}]]]
 set clock_reason {}
 proc clock_fault {net port} {
   set start [list $port [$net getName]]
@@ -220,8 +220,20 @@ foreach inst $spares {
         incr clocks
         if {$net eq "NULL"} {
           fault "tie-off: clock pin $name/$pin has no net"
-        } elseif {[set reason [clock_fault $net $clock_port]] ne ""} {
-          fault "tie-off: clock pin $name/$pin on [$net getName] is not ungated from $clock_port: $reason"
+        } else {
+          set reasons {}
+          foreach port $spare_clocks {
+            set reason [clock_fault $net $port]
+            if {$reason eq ""} {
+              dict incr spare_flops_on $port
+              break
+            }
+            lappend reasons "$port: $reason"
+          }
+          if {[llength $reasons] == [llength $spare_clocks]} {
+            fault "tie-off: clock pin $name/$pin on [$net getName] is ungated from none of $spare_clocks\
+              ([join $reasons {; }])"
+          }
         }
       } else {
         incr inputs
@@ -234,7 +246,7 @@ foreach inst $spares {
 }
 
 # A used flop hangs on an ungated leaf of the clock of the register that it now holds, which may be either.
-set used_clock_ports {core_clk ring_clk}
+set used_clock_ports $spare_clocks
 set used_pins 0
 dict for {name listed} $used {
   set inst [$block findInst $name]
@@ -312,6 +324,12 @@ foreach kit [dict keys $kits] {
   }
 }
 puts "tie-off: $inputs inputs, $outputs outputs, $clocks clock pins and $tie_nets tie nets checked"
+puts "clocks: unused spare flops [join [lmap {port count} $spare_flops_on {list $count on $port}] {, }]"
+# The ring kits' flops hang on ring_clk, so that a change to a ring register needs no clock move.
+set ring_spare_flops [expr {2 * $spare_ring_kits}]
+if {!$used_mode && [dict get $spare_flops_on ring_clk] < $ring_spare_flops} {
+  fault "clocks: [dict get $spare_flops_on ring_clk] spare flops on ring_clk, fewer than $ring_spare_flops"
+}
 
 # PADDING
 # As in the rule check, fillers and decaps may stand in a padding site.

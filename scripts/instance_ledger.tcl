@@ -187,13 +187,14 @@ proc net_endpoints {net} {
 
 # LAYOUT STEPS BY NAME
 # The database keeps no record of which step inserted a buffer, so the name prefix that each step gives
-# decides between setup repair, electrical repair, hold and port buffers.
+# decides between setup repair, electrical repair, hold and port buffers. The tree builder buffers the enable net
+# of a copied clock gate (clkgate_enable), which is counted with the electrical repair.
 set step_prefixes {
   hold        {hold}
   input       {input}
   output      {output}
   setup       {rebuffer split clone remap}
-  electrical  {load_slew max_length max_cap fanout wire}
+  electrical  {load_slew max_length max_cap fanout wire clkgate_enable}
 }
 proc layout_step {inst} {
   set name [$inst getName]

@@ -220,7 +220,7 @@ for index, entry in enumerate(entries):
     x = die[0] + (index % columns) * pitch_x
     y = legend_top - (index // columns + 1) * pitch_y
     shapes(label, colour).insert(db.DBox(x, y, x + swatch, y + swatch))
-    label_position = db.DTrans(x + swatch + 4 * pixel, y + swatch / 2)
+    label_position = db.DTrans(db.DVector(x + swatch + 4 * pixel, y + swatch / 2))
     label_text = db.DText(label, label_position)
     label_text.valign = db.VAlign.VAlignCenter
     shapes("legend text", 0x000000).insert(label_text)
