@@ -54,8 +54,9 @@ proc read_extracted_parasitics {spef} {
 
 # SETUP AND HOLD REPAIR
 # Slew and setup are repaired with the hold buffers barred, as the kit leaves them, so that no HB cell serves as
-# a plain buffer, and hold with them freed. Barring the plain buffers in hold repair as well cost about 950 more
-# hold cells at 1.1 GHz (record c9), so they stay free there.
+# a plain buffer, and hold with them freed. Barring the plain buffers in hold repair as well removed no plain
+# padding that the removal below leaves in (trial b3 of record c9 ended with 50,440 logic instances at 1.1 GHz
+# against 50,375 without the bar), so they stay free there.
 # The router's setup repair also mends the hold misses that it finds and takes its own moves back when hold ends
 # worse, which plain buffers alone could not prevent (record c7), so hold is repaired once ahead of setup too. The
 # setup repair pads its own hold misses with plain buffers, since the HB cells are barred then, and it resizes HB
