@@ -333,3 +333,96 @@ name the test or run that covers each case.
      - medium
      - The flop stores the complement, so that its QN net carries overrun, and that net bears the RTL register's name, by which sign-off pairs it. A first layout stored overrun with the complement on the named net: equiv passed and rtl failed on the register and the read data bit (record c8). Our own check compares a copy of the netlist in which the cell bears the synthesized register's name and two inverters turn the stored complement back, since the equivalence tool pairs no free register with its complement. A layout that took the read access without the command word's priority differed from the RTL in unreachable states, and the read term now takes the read data select.
      - sign-off's equiv and rtl checks, ``make eco-equiv``
+
+Release 2.0 review
+------------------
+
+Release 2.0 is a new mask set of both grades. It folds release 1.4's overrun bit into the sources, builds the
+spare plan that release 1.4 taught, and takes the open margins at their cause. Its review looked for what the new
+base could break at the boundary, in the checks that release 1.4 ran on its ECO layout, and in the figures that
+the chip balances to. The rows name the test or run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Folding the overrun patches by hand could leave the RTL, model or bench different from what release 1.4 signed off, or from the lock.
+     - high
+     - The three patches were applied as they were, without fuzz or offset, in one commit (4694559), after which ``tb/`` and ``model/`` equal the lock. The register is ordinary RTL, reset and scanned like ``dropped`` and ``error``.
+     - sign-off's lock, bench, coverage, mutants, equiv and rtl checks (record c9, release runs r12 and r13); ``make reset-x``; ``make scan-sim``
+   * - N2
+     - The bench reads ``STATUS`` in the frame right behind a command and expects busy, which the interface did not promise; a faster ring or a core reset could clear busy first.
+     - medium
+     - The RTL guarantees it: the acknowledge of a command passes a two-flop synchronizer on ``ring_clk``, so busy stays set through the next frame's data word at any clock ratio, except when the ring sees the core in reset in the two cycles behind the command, where the command completes with dropped set. The interface states both.
+     - ``make ring-test`` (commands at five core periods from 0.113 to 6.71 ns, a ``STATUS`` read and an ignored ``INDEX`` write right behind), and ``make ring-control``, a copy that reads the acknowledge before its synchronizer, on which the test fails
+   * - N3
+     - One sign-off mutant survives (the ring's copy of the core's acknowledge toggle, inverted), which no bench run kills, so either a test is missing or the mutant is equivalent.
+     - low
+     - No port sequence can show it: the copy acts only through the compare that ends busy, which counts only while busy is set, and busy is never set in the cycle after a reset, so the copy always holds the inverted value of the cycle before. The ring test resets each domain alone in mid-handshake 64 times, and the mutant passes it. The design is not changed.
+     - ``make ring-mutant-equiv``: the equivalence tool proves the mutated ring node equal to the RTL at its ports from one cycle of ring reset, with every input free; ``make ring-equiv-control`` inverts only the kept copy and must find a difference
+   * - N4
+     - Release 1.4's ECO showed the kits short of AND2 and and-or cells, no spare flop on ``ring_clk``, and kits far from the ring and port registers; once five kits were used, a counter register lay 33.6 um from the nearest kit left.
+     - medium
+     - Kits of fifteen cells with two AND2, AO22 and OA21, two kits by the ring node whose four flops hang on ``ring_clk``, four kits by the port registers, 67 kits in all (the plan's Spare cells section). The reach of 30 um is judged on every routed layout, with no spare used.
+     - ``make check-spares SPARES_STAGE=final`` on both grades (kits, tie-off, four flops ungated from ``ring_clk``, padding, reach 29.3 um at 1.2 GHz), the planted faults ``spare_kit`` (cut again against the new kit) and ``spare_list`` (the used-spare mode)
+   * - N5
+     - Core clock insertion at SS reached 342.2 ps at 1.1 GHz in release 1.4 and 350.1 ps in the first layout of release 2.0: the tree builder read the tree 48 ps short of extraction, and the gated branches of gates spread over half the core set the latency.
+     - medium
+     - The tree builder takes the kit's extraction rules for its estimates and may copy clock gates; insertion 259.6 to 298.0 ps (1.1 GHz) and 249.7 to 286.4 ps (1.2 GHz), skew 38.4 and 36.7 ps, port register window 15.7 and 10.9 ps. The clock tree check now holds insertion to 330 ps.
+     - ``make check-clock-tree``, ``make clock-sinks`` and the clock tree pictures of record c9; the planted faults ``clock_insertion`` and ``clock_insertion_1200``
+   * - N6
+     - ``out_ready`` reaches the egress clock gates' enables from the north-east corner, and the gates sit high in the tree, 146 ps ahead of the registers.
+     - low
+     - With the gate copies, a copy of each output gate sits among its registers and the 1.2 GHz path runs through four cells at +61.4 ps, against six cells and +46.0 ps (the final stage's extraction). Three attempts to keep the gates nearer the pin or the registers nearer their pins failed on routing or on insertion (the plan's Clock tree section); the gates still sit high.
+     - record c9 (trials e3, e4, e6 and the final layout); sign-off's clock gating checks at SS
+   * - N7
+     - At 1.2 GHz, setup at SS under the SRAM scale was +15.3 ps, on ``in_action`` into the action SRAM address, whose SRAM needs 50 ps of input hold.
+     - medium
+     - The shorter tree leaves more of the cycle to the input; the path still carries four HB3 cells for the SRAM's hold, 240 ps at SS. The target of +30 ps was met in trial e2 (+33.9 ps) but not in the final layout; it stays open with its figure.
+     - sign-off's slack check and ``make sram-margin`` (record c9, release run r13)
+   * - N8
+     - Hold padding made of plain buffers, and HB cells on slew repairs, hide delay cells among repair buffers (104 and 4 at 1.1 GHz in release 1.4).
+     - low
+     - The setup repair's own hold padding, made of plain buffers because the HB cells are barred during it, is removed and padded again by the hold repair with HB cells. No plain buffer pads hold in either grade. The hold repair still resizes a few buffers of other steps into HB cells (1 at 1.1 GHz, 3 at 1.2 GHz), which is its own choice of move.
+     - the ledger and the DEF's cell names (record c9)
+   * - N9
+     - Removing cells to meet the instance target could cut function or margin.
+     - medium
+     - Only inverter pairs go, before placement, where the second inverter's loads take the first one's input (71 and 84 pairs). The target of 50,000 logic instances is missed by 375 and 251; the plan's Instance ledger section gives what else was measured and why it stays.
+     - ``make equiv`` on the placed netlist; the ledger (record c9)
+   * - N10
+     - A new base can move a pin, a stripe opening or the outline, which the chip's floorplan and top-level routing take from release 1.4's abstract.
+     - high
+     - ``make check-boundary`` compares the hand-off abstract with a table generated from release 1.4's abstract as built at its commit: every pin's name, layer, place and size, the outline, and the reserved-stripe obstructions and openings.
+     - ``make check-boundary`` in ``make signoff`` of both grades; the planted faults ``boundary_pin`` and ``boundary_stripe``
+   * - N11
+     - A checkout of release 1.4 no longer passes the lock check, because the lock now holds release 1.4's bench and model, which that checkout keeps as patches.
+     - low
+     - ``doc/releases.rst`` says that release 1.4 is signed off from its own commit only with the lock as it stood before release 2.0, as it already says for releases 1.0 to 1.1.1, and gives the commands that rebuild each grade.
+     - ``doc/releases.rst``, Release 1.4
+   * - N12
+     - CI could fail on the commit that folds the patches, because the ECO targets apply them again.
+     - medium
+     - The same commit takes every ECO target out of ``make ci`` and the Makefile's includes and points ``make signoff`` at the base configurations.
+     - CI on that commit and on the release commit
+   * - N13
+     - Dropping the ECO's files could drop the ring timing and ring leaf checks with them, which release 1.4 ran on its ECO layout only.
+     - medium
+     - Both run on each grade's final layout in ``make signoff``: ``make check-ring-leaves`` (every ring register on a ``ring_clk`` leaf, no other register but spare flops) and ``make ring-timing`` (setup at SS, hold at FF, on sign-off's parasitics).
+     - the planted faults ``ring_leaf`` and ``ring_hold``; record c9 gives the figures beside release 1.4's
+   * - N14
+     - Release 1.4 judged the reach over the unused kits only as a report, so a base whose kits were already too sparse would pass.
+     - medium
+     - With no spare used, the spare check judges the reach against 30 um on every layout of release 2.0; the used-spare mode keeps its own planted fault.
+     - ``make check-spares SPARES_STAGE=final`` in ``make signoff`` of both grades
+   * - N15
+     - A shorter tree moves the port registers' clock arrival, which the scheduler and the MAC balance their trees against; a chip balanced to release 1.4's figures would lose the difference at its ports.
+     - high
+     - The integration notes give release 2.0's earliest and latest port register arrival per grade at SS and FF beside release 1.4's, the timing models carry the new insertion, and the notes say that the chip balances to the new figures.
+     - ``make check-clock-tree`` and the hand-off model checks (record c9, release runs r12 and r13)

@@ -16,7 +16,7 @@ Clocks
    * - ``core_clk``
      - 909 ps
      - middle of the north edge
-     - insertion delay at most 350 ps, to balance with the scheduler and the MAC; the timing model carries it
+     - insertion delay at most 350 ps (release 2.0: at most 330 ps), to balance with the scheduler and the MAC; the timing model carries it
    * - ``ring_clk``
      - 4.0 ns
      - beside the ring pins
@@ -24,7 +24,30 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers: 360 ps for every ``core_clk`` input, 450 ps for every ``core_clk`` output, 1.6 ns for the ring ports, and 4.0 ns for every port in scan shift. The scheduler and the MAC must meet the other side of these budgets with the block's insertion delay added to their own trees.
 
-Hold inside the block at FF is +8.1 ps at 1.1 GHz and +7.6 ps at 1.2 GHz (an estimate, on a table write into the template SRAM) in release 1.3 (runs r8 and r9), against +7.7 and +7.4 ps in release 1.2. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
+Release 2.0 moves the port registers' clock arrival, which is a boundary figure: the scheduler and the MAC balance their trees against it. The tree of release 2.0 is 30 to 50 ps shorter (the plan's Clock tree section gives the cause), so the chip must balance its trees to the new figures below, and the timing models of release 2.0 carry them. The figures are the clock tree check's, on the final layout extracted as sign-off extracts it, for the registers and SRAMs that the west and east ports reach through logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, corner
+     - Release 1.4: earliest to latest (mean)
+     - Release 2.0: earliest to latest (mean)
+   * - 1.1 GHz, SS
+     - 273.9 to 314.8 ps (292.2)
+     - 266.1 to 291.3 ps (275.6)
+   * - 1.1 GHz, FF
+     - 143.9 to 172.5 ps (153.6)
+     - 137.2 to 159.1 ps (145.9)
+   * - 1.2 GHz, SS
+     - 286.9 to 322.5 ps (302.4)
+     - 258.3 to 277.5 ps (269.1)
+   * - 1.2 GHz, FF
+     - 155.5 to 180.1 ps (165.1)
+     - 132.4 to 149.0 ps (143.1)
+
+Release 1.4's figures are those of release runs r10 and r11, release 2.0's those of record c9 and release runs r12 and r13.
+
+Hold inside the block at FF is +8.1 ps at 1.1 GHz and +7.6 ps at 1.2 GHz (an estimate, on a table write into the template SRAM) in release 1.3 (runs r8 and r9), against +7.7 and +7.4 ps in release 1.2; release 2.0's figures are in the README. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
 
 SRAM corner margin
 ------------------
@@ -122,7 +145,7 @@ Scan
 
 Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The chain lengths are in the stitch report of each run. ASAP7's scan flop has only an inverted output, so a chain with an odd number of flops inverts. ``scan_en`` must be low in functional operation.
 
-From release 1.4 the overrun register, a spare flop that the ECO joined to chain 15, lies on that chain. The chain lengths of release 1.4 are those of the ECO layout as traced in its netlist (``make eco-scan-chains``), the same in both grades:
+The overrun register lies on chain 15. In release 1.4 it was a spare flop that the ECO joined to that chain; from release 2.0 it is an ordinary register, stitched by place like the others. The chain lengths of release 2.0 are those of the stitch report, the same in both grades and the same as release 1.4's:
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +167,12 @@ From release 1.4 the overrun register, a spare flop that the ECO joined to chain
      - 663 (662 in release 1.3)
      - yes (no in release 1.3)
 
-The overrun flop sits between ``acknowledge_seen`` and ``busy`` (1.1 GHz) and between ``ring_out_data[13]`` and ``acknowledge_seen`` (1.2 GHz). A test program for release 1.3's chain 15 shifts one bit short and reads it inverted.
+The order of the flops on each chain follows their places, so it differs between releases and grades, and a test program takes it from the stitch report of the release. A test program for release 1.3's chain 15 shifts one bit short and reads it inverted.
 
 Hand-off views
 --------------
 
-From release 1.4 the views come from the ECO layout of each grade: ``make eco-handoff`` (``GRADE=1200`` for the 1.2 GHz grade) writes and checks them in ``build/eco/handoff`` and ``build/1200/eco/handoff`` in the same way, and also compares the abstract with the base's, which must be equal, pins and pin order included. ``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
+In release 1.4 the views came from the ECO layout of each grade. From release 2.0 they come from each grade's final layout again, and ``make check-boundary`` compares the abstract's pins (name, layer, place and size), outline and reserved-stripe obstructions with a table of release 1.4's abstract (``flow/boundary_1_4.tsv``, written by ``scripts/boundary_table.py``), which both grades must equal. ``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
 
 .. list-table::
    :header-rows: 1

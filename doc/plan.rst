@@ -391,6 +391,44 @@ Clock tree
 
 ``core_clk`` enters at the middle of the north edge. Its trunk and every clock net above the leaf level route on M5 to M7 outside the reserved stripes. The budget is 350 ps of insertion delay and 80 ps of skew, SRAM clock pins included, and the port registers on the west and east edges lie within 30 ps of their mean arrival, fed from the same trunk level. The SRAM clock pins hang on the register tree. Each SRAM has a buffer of its own beside its clock pin, fed from one of the twelve nearest ungated nets that feed leaf buffers or clock gates. Once the tree is timed, the flow picks the feed whose arrival at the pin comes nearest to 5 ps ahead of the registers' mean at the slow corner, and no feed that leads by more than 10 ps, by the placement estimate. Extraction reads a long clock feed about 15 ps earlier than the estimate, so the pins lead by up to about 25 ps once routed (about half that at FF), which takes part of the SRAM's 50 ps input hold off the hold buffers. Six SRAMs are port registers, because the ports reach their pins through logic alone (the four FIFO SRAMs, the action SRAM and the template SRAM), so the lead must also keep them within the 30 ps port register window. The tree builder balances gated branches against free ones only coarsely, so a port register behind a deep clock gate tree can land late. Once the tree is timed, each port register more than 15 ps from the port registers' mean, by the placement estimate at SS, moves to the leaf net of its own clock gate, or of the ungated tree, that brings its arrival nearest the mean, and a leaf buffer left without a load is removed. Where no leaf of its gate serves, the gate itself moves: its clock input goes to the nearby ungated net, among those that feed leaf buffers or clock gates, that brings the gate's port registers nearest the mean, as the SRAM feeds are chosen. Registers are never hung on a gate's own output, which loaded the gate and took its whole branch 70 ps late once routed (record c7). The clock tree check measures all 14 pins against both budgets on the routed layout, extracted as sign-off extracts it. ``ring_clk`` enters beside the ring pins and has its own small tree.
 
+Release 2.0's tree
+^^^^^^^^^^^^^^^^^^
+
+Release 1.4's tree reached 342.2 ps of insertion at SS at 1.1 GHz and 333.2 ps at 1.2 GHz, and the first layout of
+release 2.0 (the overrun register folded in, the flow unchanged, trial b0 of record c9) reached 350.1 ps at
+1.1 GHz. We read the clock paths of the latest sinks (``make clock-sinks``) and the arrival at every clock gate
+on the clock tree check's extraction, and found two causes:
+
+- The gated branches set the latency. A header queue entry's gate clocks 1,123 registers spread over 200 by 150
+  um, and the egress unit's output gates 256 to 279 registers from x 117 to 334 um, so each gate needs a deep
+  branch of its own, and the tree reaches it 130 to 180 ps ahead of its registers. The tree builder balances
+  every other branch against these.
+- The tree builder timed wires with the clock wire value of M5 alone and read the tree 48 ps short of the
+  extraction at the latest sink (302.2 against 350.1 ps, skew 20.1 against 56.7 ps). The branches that it had
+  lengthened on purpose to meet the gated ones, with three more buffer levels and a detour from the south half
+  back to y 128 um, came out latest, under a header queue select register at 350.1 ps.
+
+The clock tree stage now gives the builder the kit's extraction rules for its estimates, so that it balances on
+the figures that the extraction will give, and lets it copy clock gates, each copy placed among the registers that
+it clocks, so that no gate's branch spans half the core (the ``clock_tree_estimates`` and ``clock_tree_options``
+hooks of ``tools/layout_hooks.tcl``). With the rules alone (trial e1) the 1.1 GHz tree read 256.7 to 317.7 ps with
+61.1 ps of skew and the 1.2 GHz tree 278.5 to 324.0 ps; with the gate copies as well (trial e2) 255.2 to 294.3 ps
+and 256.9 to 298.9 ps, with 39.1 and 42.0 ps of skew. The port registers' mean arrival at SS, 292.2 ps (1.1 GHz)
+and 302.4 ps (1.2 GHz) in release 1.4, came to 276.8 and 275.1 ps in e2; the integration notes give the final
+layouts' figures as a boundary figure.
+
+The egress unit's output gates still sit 146 ps ahead of the registers' mean, because their registers stay
+spread towards the insertion unit, and ``out_ready`` reaches their enables through ten cells, from its pin at the
+north-east corner. Three further attempts, each described in record c9, did not close it:
+
+- a placement region that kept the whole egress unit east of x 300 um (trial e3): global route read -112.4 ps at
+  1.2 GHz, since the 512-bit beat bus then crowds the channels beside the pool SRAMs, and the route stage stopped;
+- a region that kept the four egress gates beside the pin (trial e4): the enable path fell to four cells and
+  +81.6 ps at 1.2 GHz, but the gates' branches then had to cross the core, and insertion rose to 376.4 ps, over the
+  350 ps limit;
+- a region that kept only the 512 output registers by their east pins (trial e6): global route read -134.0 ps at
+  1.1 GHz, for the same crowding as e3.
+
 Power grid
 ~~~~~~~~~~
 
@@ -547,6 +585,8 @@ The block is 662 instances over release 1.1's target of at most 50,000 logic ins
 
 Release 1.3 holds 50,295 logic instances at 1.1 GHz and 50,080 at 1.2 GHz, 295 and 80 over the target, with its 793 spare cells counted apart as the ledger's own class (runs r8 and r9). The spares are not logic of the function, so the target is judged without them. The per-class counts of both grades, beside release 1.2's, are in record c7.
 
+Release 2.0 removes cells that serve no function and keeps the rest. Before placement, an inverter whose only load is a second inverter goes with it, and the second one's loads take the first one's input (71 pairs at 1.1 GHz, 84 at 1.2 GHz). The structure of the first layout of release 2.0 showed few others (record c9): 348 inverter pairs in all, of which the setup repair makes and keeps 204 as repeaters, 678 buffers whose only load is a buffer, mostly chains of hold cells, and almost no duplicated logic. The 6,434 inverters behind the scan flops' QN outputs stay: synthesis already folds the inversion into the next gate where the kit has a cell for it, and the rest sit between registers, before port buffers and on mux selects, where only registers stored in complement would remove them, which sign-off's RTL check cannot pair. The 555 output port buffers could go, since the QN inverter behind each port register can drive its pin, but at 1.2 GHz that cost about 40 ps on ``out_ready`` into the egress gates, and sign-off asks for a buffer at each port that switches, so they stay. The hold cells set the rest. Across the layouts of record c9 the 1.1 GHz grade held 49,308 to 50,440 logic instances, with 341 to 1,031 hold cells at the SRAM inputs, between layouts that differed in little but the places of the spare kits. Release 2.0 holds 50,375 logic instances at 1.1 GHz and 50,252 at 1.2 GHz, 375 and 252 over the target, with 1,072 spare cells apart. The target stays open.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
@@ -561,12 +601,23 @@ Spare cells
 -----------
 
 The block carries spare cells so that a small change of the control logic can be made in the metal layers
-alone, on the base layers of this release. The next release is expected to take such a change, of the order of a
-state bit or a counter with its compare, which needs a few flops and some tens of gates near the registers that
-change.
+alone, on the base layers of a release. Release 1.4 made such a change, the overrun bit, and its lessons size the
+kits of release 2.0:
 
-A kit is twelve cells and its tie cell, all LVT, the flavour of most of the logic. A metal-only change cannot
-change a cell's flavour, and LVT spares leave the SLVT share alone.
+- One state bit took one flop and eleven gates: three AND2, two OA21, two AO22, two inverters, an OR2 and a
+  NAND2. The kits ran out of AND2 and of the and-or cells first, and the choice by distance spread the change
+  over three kits (1.1 GHz) and five (1.2 GHz).
+- Every spare flop hung on ``core_clk``. The new register belonged to the ring domain, so its clock pin had to move
+  onto a ``ring_clk`` leaf, which worked only because an ungated ring leaf passed close by.
+- The read path ended at a port register by the ring pins, 23 um from the nearest kit.
+- Once five kits were used, a counter register of the 1.2 GHz grade lay 33.6 um from the nearest kit left, over
+  the 30 um rule.
+
+A kit is now fifteen cells and its tie cell, all LVT, the flavour of most of the logic. A metal-only change
+cannot change a cell's flavour, and LVT spares leave the SLVT share alone. Two AND2 and two of each and-or cell
+hold a change of release 1.4's size in two kits: two kits give four AND2, four OA21, four AO22 and four
+inverters against three, two, two and two. Two kits stand by the ring node, so such a change of a ring register
+fits beside it, and any two kits of the control region hold it there.
 
 .. list-table::
    :header-rows: 1
@@ -583,17 +634,21 @@ change a cell's flavour, and LVT spares leave the SLVT share alone.
      - INVx1
      - 2
      - polarity, the flops' inverted output, a mux select
-   * - ``nand2``, ``nor2``, ``and2``, ``or2``
-     - NAND2x1, NOR2x1, AND2x2, OR2x2
-     - 4
+   * - ``nand2``, ``nor2``, ``or2``
+     - NAND2x1, NOR2x1, OR2x2
+     - 3
      - enables, decodes and the synchronous reset term
-   * - ``ao22``
+   * - ``and2a``, ``and2b``
+     - AND2x2
+     - 2
+     - decodes and enables, the cell that release 1.4 used most
+   * - ``ao22a``, ``ao22b``
      - AO22x1
-     - 1
+     - 2
      - a two-way mux with one inverter, or an and-or term
-   * - ``oa21``
+   * - ``oa21a``, ``oa21b``
      - OA21x2
-     - 1
+     - 2
      - an or-and term, a hold or load condition
    * - ``xor2``
      - XOR2x1
@@ -608,23 +663,32 @@ change a cell's flavour, and LVT spares leave the SLVT share alone.
      - 1
      - holds every input of the kit low
 
-The kits lie on a grid of 36 um pitch over the core and on a second grid, of 36 um over the square root of two,
-over the plan's regions that hold control logic: ingress, action table (the lookup), control (ring node, table
-access, counters, header builder) and egress. A grid point on a macro moves to the nearest side of it that lies in
-the core, and a point within 12 um of a kit already taken is dropped. ``flow/spares.tcl`` places them after the
-first global placement, from the floorplan's regions and macros, and the legalizer moves them with the rest. The
-layout holds 61 kits, 793 cells, 1.6% of the logic instances. A logic cell lies at most 29.0 um (1.1 GHz) and
-28.7 um (1.2 GHz) from the centre of its nearest kit, 12.5 and 12.4 um on average (runs r8 and r9), against a limit of 30 um that
-the spare check holds. The check counts 2.3 kits per 1000 um2 of free area in the control region, 1.2 and 1.3 in
-ingress and egress, 1.8 in the pool region, whose channels take the points that fall on its macros, and 0.8 in
-the FIFO region.
+The kits are placed after the first global placement, from the placed registers, the floorplan's regions and
+the macros (``flow/spares.tcl``), and the legalizer moves them with the rest:
 
-Every input goes to the kit's tie cell and every output stays open. The flops' clock pins join ``core_clk``
-before the clock tree is built, so the tree balances them as ungated leaves like any register, and a changed
-register can use one without a new clock connection. Their data, scan input and scan enable are tied low, and
-they are on no scan chain. This costs 122 clock pins of clock power. The other cells and the tie cells are marked
-don't-touch, so that repair never removes or resizes them. The flops are left free, because a don't-touch flop
-stops the tree builder.
+- two kits at the mean place of the ring flops, one above the other, whose flops take ``ring_clk``: four spare
+  flops of the ring domain, balanced by the ring tree as ungated leaves like any ring register;
+- four kits by the port registers, at the mean place of the flops that the west (``in_*``) and east (``out_*``)
+  ports reach through logic alone, one for each edge's northern and southern half;
+- kits on a grid of 36 um pitch over the core and on a second grid, of 36 um over the square root of two, over the
+  plan's regions that hold control logic: ingress, action table (the lookup), control (ring node, table access,
+  counters, header builder) and egress.
+
+A grid point on a macro moves to the nearest side of it that lies in the core, and a grid point within 12 um of
+a grid kit already taken is dropped. The kits by the ring node and the port registers are kept apart from that
+rule, so that the count does not hang on where the registers were placed. The layout holds 67 kits, 1,072 cells
+and 135 um2 of cell area, against release 1.4's 61 kits, 793 cells and 103 um2: 1.4% of the cell area, and 2.1%
+against the logic instances. The growth is the three cells that release 1.4's change showed short in every kit,
+and the six kits by the ring node and the port registers. A logic cell lies at most 29.3 um from the centre of its
+nearest kit in both grades' routed layouts (an input port buffer), 12.3 um on average (record c9),
+against the limit of 30 um that the spare check judges on every layout.
+
+Every input goes to the kit's tie cell and every output stays open. The flops' clock pins join ``core_clk``, or
+``ring_clk`` in the two ring kits, before the clock tree is built, so the tree balances them as ungated leaves
+like any register of their domain, and a changed register can use one without a new clock connection. Their
+data, scan input and scan enable are tied low, and they are on no scan chain. The other cells and the tie cells
+are marked don't-touch, so that repair never removes or resizes them. The flops are left free, because a
+don't-touch flop stops the tree builder.
 
 Sign-off's checks need no listed case for the spares:
 
@@ -639,9 +703,11 @@ Sign-off's checks need no listed case for the spares:
 Spares take the manufacturability padding of their cell type, as every cell does: the scan flops and the AO22,
 a gate of four inputs, get an empty site on each side. Every spare is named ``spare_kNNN_ROLE`` and every tie net
 ``spare_kNNN_tie_lo``, so ``spare_k*`` names all of them, and a later ECO's frozen check can list them as
-changed. The instance ledger counts them as a class of their own, and release 1.1's target of at most 50,000
-logic instances is judged without them. ``make check-spares`` confirms the count per cell, the tie-off, the
-padding and the distance on the routed layout of each grade.
+changed. The instance ledger counts them as a class of their own, and the target of at most 50,000 logic
+instances is judged without them. ``make check-spares`` confirms the count per cell, the tie-off, each flop's
+clock (ungated from ``core_clk`` or ``ring_clk``, with at least four on ``ring_clk``), the padding and the reach
+on the routed layout of each grade. With ``SPARES_USED`` it holds the spares that a metal-only change used to
+its list, and reports the reach of the kits left.
 
 ECO base
 ~~~~~~~~

@@ -1,7 +1,7 @@
 Releases
 ========
 
-Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``. In release 1.4, ``make signoff`` rebuilds the base of release 1.3, applies the ECO and signs off the ECO configuration of the grade.
+Each release is signed off by a release run: a fresh clone of the release commit, an empty build folder, the thread count pinned at 8, and ``make signoff`` with ``signoff run --release``. The runs have their records in ``runs/``. In release 1.4, ``make signoff`` rebuilt the base of release 1.3, applied the ECO and signed off the ECO configuration of the grade; from release 2.0 it builds and signs off the grade's own layout again.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Release run
      - Layout
      - What changed
+   * - 2.0
+     - c445b38
+     - r12 (1.1 GHz), r13 (1.2 GHz)
+     - both grades new; boundary of release 1.4
+     - the overrun bit folded into the RTL, model and bench; spare kits sized by release 1.4's ECO, with flops on ``ring_clk``; a clock tree built on the kit's extraction rules with clock gate copies; no plain buffer as hold padding; the boundary checked against release 1.4's abstract
    * - 1.4
      - 80fc442
      - r10 (1.1 GHz), r11 (1.2 GHz)
@@ -46,6 +51,19 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - r1
      - new
      - first release
+
+Release 2.0
+-----------
+
+Release run r12 (1.1 GHz) made a fresh clone of commit c445b38 and ran ``make signoff
+SIGNOFF_FLAGS=--release``: SIGNOFF PASS with ``--release`` (record r12). Release run r13 (1.2 GHz) runs in the
+same clone; its record follows it. The record runs of record c9, on a fresh clone of b2950d8, wrote the figures
+that the release runs are judged against: the sign-off command refuses ``--record`` and ``--release`` in one
+run. Both grades' final databases and DEFs were rebuilt to the hashes that record c9 wrote into
+``flow/base_1100.sha256`` and ``flow/base_1200.sha256``, which ``make base`` checks, and which a later
+metal-only change starts from. The lock holds release 1.4's bench and model, which ``tb/`` and ``model/`` equal.
+The chip's boundary is release 1.4's, pin by pin (``make check-boundary``), except the port registers' clock
+arrival, which the integration notes give for both releases.
 
 Release 1.4
 -----------

@@ -326,3 +326,23 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,516
      - `r11/record.rst`
+   * - c9
+     - b2950d8
+     - release 2.0's layouts of both grades and their trials; record runs, SIGNOFF PASS in each grade (1.1 GHz; 1.2 GHz)
+     - +76.3; +15.2 (est.)
+     - 0
+     - +7.4; +8.1
+     - 0
+     - 0
+     - 9,496; 9,509
+     - `c9/record.rst`
+   * - r12
+     - c445b38
+     - release 2.0, 1.1 GHz grade, SIGNOFF PASS with ``--release``
+     - +76.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,496
+     - `r12/record.rst`

@@ -109,4 +109,4 @@ b4 did not. The hold repair with the HB cells freed still resizes a few buffers 
 
 Logic instances. Inverter pairs go before placement (71 and 84 pairs). The plan's Instance ledger section gives
 what else was measured. The count moves by several hundred between layouts that differ in little but the places
-of the spare kits, and b4 holds 50,375 and 50,251.
+of the spare kits, and b6 holds 50,375 and 50,252.
