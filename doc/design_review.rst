@@ -384,7 +384,7 @@ the chip balances to. The rows name the test or run that covers each case.
    * - N7
      - At 1.2 GHz, setup at SS under the SRAM scale was +15.3 ps, on ``in_action`` into the action SRAM address, whose SRAM needs 50 ps of input hold.
      - medium
-     - The shorter tree leaves more of the cycle to the input; the path still carries four HB3 cells for the SRAM's hold, 240 ps at SS. The target of +30 ps was met in trial e2 (+33.9 ps) but not in the final layout; it stays open with its figure.
+     - Not fixed. The path still carries four HB3 cells for the SRAM's hold, 240 ps at SS, and the figure moves with the hold cells that each layout needs: trial e2 reached +33.9 ps on the flow's extraction, the final layout +20.8 ps there and +15.2 ps in sign-off, 0.1 ps under release 1.4. It stays open with its figure.
      - sign-off's slack check and ``make sram-margin`` (record c9, release run r13)
    * - N8
      - Hold padding made of plain buffers, and HB cells on slew repairs, hide delay cells among repair buffers (104 and 4 at 1.1 GHz in release 1.4).
