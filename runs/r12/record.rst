@@ -3,7 +3,8 @@ r12: release 2.0, the 1.1 GHz grade
 
 Commit c445b38, the release commit of release 2.0. One fresh clone, with ``build/`` linked to an empty cache
 folder and the lock beside it, ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` for this grade in 1 h 36 min;
-the 1.2 GHz grade's flow ran beside it in the same clone (run r13).
+the 1.2 GHz grade's flow ran beside it in the same clone (run r13). CI (``.ci/run`` with an empty HOME, in a second fresh
+clone of c445b38) passed beside them in 19 min 51 s.
 
 Layout
 ------
