@@ -56,8 +56,9 @@ Release 2.0
 -----------
 
 Release run r12 (1.1 GHz) made a fresh clone of commit c445b38 and ran ``make signoff
-SIGNOFF_FLAGS=--release``: SIGNOFF PASS with ``--release`` (record r12). Release run r13 (1.2 GHz) runs in the
-same clone; its record follows it. The record runs of record c9, on a fresh clone of b2950d8, wrote the figures
+SIGNOFF_FLAGS=--release``: SIGNOFF PASS with ``--release`` (record r12). Release run r13 (1.2 GHz) ran ``make
+signoff GRADE=1200 SIGNOFF_FLAGS=--release`` in the same clone after it: SIGNOFF PASS with ``--release`` (record
+r13). The record runs of record c9, on a fresh clone of b2950d8, wrote the figures
 that the release runs are judged against: the sign-off command refuses ``--record`` and ``--release`` in one
 run. Both grades' final databases and DEFs were rebuilt to the hashes that record c9 wrote into
 ``flow/base_1100.sha256`` and ``flow/base_1200.sha256``, which ``make base`` checks, and which a later

@@ -346,3 +346,13 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,496
      - `r12/record.rst`
+   * - r13
+     - c445b38
+     - release 2.0, 1.2 GHz grade, SIGNOFF PASS with ``--release``
+     - +15.2 (est.)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,509
+     - `r13/record.rst`
