@@ -131,13 +131,24 @@ foreach {corner side} {SS max FF min} {
 }
 
 # PORT REGISTERS
-# Registers and SRAMs that the west and east ports reach, or that drive them, through logic alone.
+# Registers and SRAMs that the west and east ports reach, or that drive them, through logic alone. The search
+# walks the layout's nets and compares the layout's instance names, in which the brackets of a bus index are
+# escaped, so the timer's names are taken through the layout; with the timer's own names no register of a bus
+# matched, the search walked through them, and the window was measured over 93 cells of which most lie two or more
+# registers from a port. It stops at every register of either clock, at the SRAMs, and at clock nets, so that a
+# clock gate's enable does not bring in the registers that the gate clocks.
+set stops {}
+foreach cell [all_registers -cells] {
+  dict set stops [[sta::sta_to_db_inst $cell] getName] 1
+}
 set registers {}
 foreach cell [all_registers -edge_triggered -clock core_clk -cells] {
-  dict set registers [get_full_name $cell] 1
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 foreach pin $macro_pins {
-  dict set registers [get_full_name [get_property $pin instance]] 1
+  set name [[sta::sta_to_db_inst [get_property $pin instance]] getName]
+  dict set stops $name 1
+  dict set registers $name 1
 }
 
 proc port_registers {port} {
@@ -149,7 +160,7 @@ proc port_registers {port} {
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     dict set seen [$net getName] 1
@@ -158,8 +169,10 @@ proc port_registers {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {[dict exists $::registers [$inst getName]]} {
-        lappend found [$inst getName]
+      if {[dict exists $::stops [$inst getName]]} {
+        if {[dict exists $::registers [$inst getName]]} {
+          lappend found [$inst getName]
+        }
         continue
       }
       foreach other [$inst getITerms] {
@@ -180,7 +193,7 @@ foreach bterm [$block getBTerms] {
 }
 set sink_of {}
 foreach pin $sinks {
-  dict set sink_of [get_full_name [get_property $pin instance]] $pin
+  dict set sink_of [[sta::sta_to_db_inst [get_property $pin instance]] getName] $pin
 }
 set port_pins {}
 foreach name [lsort -unique $port_cells] {

@@ -79,6 +79,16 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/port_register_window.patch"
+command = "make check-clock-tree CLOCK_STAGE=cts"
+says = "a port register at SS lies"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+]
+
+[[fault]]
 patch = "tests/cases/faults/slvt_share.patch"
 command = "make check-vt"
 says = "check_vt: FAIL"

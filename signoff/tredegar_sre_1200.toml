@@ -79,6 +79,16 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/port_register_window.patch"
+command = "make check-clock-tree GRADE=1200 CLOCK_STAGE=cts"
+says = "a port register at SS lies"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+]
+
+[[fault]]
 patch = "tests/cases/faults/slvt_share.patch"
 command = "make check-vt GRADE=1200"
 says = "check_vt: FAIL"
