@@ -374,7 +374,7 @@ the chip balances to. The rows name the test or run that covers each case.
    * - N5
      - Core clock insertion at SS reached 342.2 ps at 1.1 GHz in release 1.4 and 350.1 ps in the first layout of release 2.0: the tree builder read the tree 48 ps short of extraction, and the gated branches of gates spread over half the core set the latency.
      - medium
-     - The tree builder takes the kit's extraction rules for its estimates and may copy clock gates; insertion 259.6 to 298.0 ps (1.1 GHz) and 249.7 to 286.4 ps (1.2 GHz), skew 38.4 and 36.7 ps, port register window 15.7 and 10.9 ps. The clock tree check now holds insertion to 330 ps.
+     - The tree builder takes the kit's extraction rules for its estimates and may copy clock gates; insertion 259.6 to 298.0 ps (1.1 GHz) and 249.7 to 286.4 ps (1.2 GHz), skew 38.4 and 36.7 ps, port register window 12.7 and 16.9 ps at SS (the corrected check of record c10; 15.7 and 10.9 ps on the old check's wrong set, row N16). The clock tree check now holds insertion to 330 ps.
      - ``make check-clock-tree``, ``make clock-sinks`` and the clock tree pictures of record c9; the planted faults ``clock_insertion`` and ``clock_insertion_1200``
    * - N6
      - ``out_ready`` reaches the egress clock gates' enables from the north-east corner, and the gates sit high in the tree, 146 ps ahead of the registers.
@@ -384,7 +384,7 @@ the chip balances to. The rows name the test or run that covers each case.
    * - N7
      - At 1.2 GHz, setup at SS under the SRAM scale was +15.3 ps, on ``in_action`` into the action SRAM address, whose SRAM needs 50 ps of input hold.
      - medium
-     - Not fixed. The path still carries four HB3 cells for the SRAM's hold, 240 ps at SS, and the figure moves with the hold cells that each layout needs: trial e2 reached +33.9 ps on the flow's extraction, the final layout +20.8 ps there and +15.2 ps in sign-off, 0.1 ps under release 1.4. It stays open with its figure.
+     - Not fixed. The path still carries four HB3 cells for the SRAM's hold, 240 ps at SS, and the figure moves with the hold cells that each layout needs: trial e2 reached +33.9 ps on the flow's extraction, the final layout +20.8 ps there and +15.2 ps in sign-off, 0.1 ps under release 1.4. It stays open with its figure; row N17 gives three further attempts.
      - sign-off's slack check and ``make sram-margin`` (record c9, release run r13)
    * - N8
      - Hold padding made of plain buffers, and HB cells on slew repairs, hide delay cells among repair buffers (104 and 4 at 1.1 GHz in release 1.4).
@@ -426,3 +426,18 @@ the chip balances to. The rows name the test or run that covers each case.
      - high
      - The integration notes give release 2.0's earliest and latest port register arrival per grade at SS and FF beside release 1.4's, the timing models carry the new insertion, and the notes say that the chip balances to the new figures.
      - ``make check-clock-tree`` and the hand-off model checks (record c9, release runs r12 and r13)
+   * - N16
+     - The clock tree check looked port registers up by the timer's names, in which a bus index is not escaped as it is in the layout, so no register of a bus matched: the window and the port registers' insertion were measured over 85 cells, of which 20 are port registers at 1.2 GHz, and the integration notes gave figures of that set. The clock tree stage's step that pulls port registers to their mean has the same lookup.
+     - high
+     - The check takes the timer's registers through the layout's names and stops at every register, at the SRAMs and at clock nets: 1,132 port registers in each grade, the window 12.7 and 16.9 ps at SS on release 2.0, and 22.2 and 25.1 ps on a rebuild of release 1.4. The integration notes give the corrected figures of both releases and withdraw the old ones. The clock tree stage keeps the old lookup in release 2.0, whose layouts a fix would change; it is open for the next all-layer revision. Sign-off's own clocks check found the port registers itself and passed.
+     - ``make check-clock-tree`` and the planted fault ``port_register_window`` (record c10)
+   * - N17
+     - The 1.2 GHz setup target (+30 ps) and the instance target (50,000) stay missed, and the flow's figures read better than sign-off's.
+     - medium
+     - Three trials: SRAM clock feeds from the levels above (t1), the same with the port register search fixed (t2), and surplus hold padding removed or resized on the extraction (t3). t3 took ``in_action[9]`` from +13.9 to +52.6 ps, but ``in_length[0]`` into ``in_ready`` read +27.5 ps with the slow corner alone; the flow times input paths with both corners loaded against a reference arrival 6.9 ps earlier than a session with the slow corner alone, as sign-off times, so its repair stops short on them. The instance counts reached 49,776 to 50,610, never under the target in both grades. Not released; both targets stay open.
+     - record c10 (trials t1 to t3, with their patches)
+   * - N18
+     - The 1.2 GHz IR drop (2.28% on VSS) is worse than release 1.4's 1.89%, with its cause not read out in release 2.0's records.
+     - low
+     - Read out: 224 buffers of the repair steps piled in the channel between the FIFO's even SRAMs on the south edge, the block's two highest-power tiles (0.385 and 0.370 mW in 10 by 5 um), beside the even SRAM's 7.4 mW. Under the 3% limit; spreading them is left to the next all-layer revision.
+     - sign-off's power and ir checks, run alone on the rebuilt layout (record c10)

@@ -24,7 +24,7 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers: 360 ps for every ``core_clk`` input, 450 ps for every ``core_clk`` output, 1.6 ns for the ring ports, and 4.0 ns for every port in scan shift. The scheduler and the MAC must meet the other side of these budgets with the block's insertion delay added to their own trees.
 
-Release 2.0 moves the port registers' clock arrival, which is a boundary figure: the scheduler and the MAC balance their trees against it. The tree of release 2.0 is 30 to 50 ps shorter (the plan's Clock tree section gives the cause), so the chip must balance its trees to the new figures below, and the timing models of release 2.0 carry them. The figures are the clock tree check's, on the final layout extracted as sign-off extracts it, for the registers and SRAMs that the west and east ports reach through logic alone.
+Release 2.0 moves the port registers' clock arrival, which is a boundary figure: the scheduler and the MAC balance their trees against it. The tree of release 2.0 is 30 to 50 ps shorter (the plan's Clock tree section gives the cause), so the chip must balance its trees to the new figures below, and the timing models of release 2.0 carry them. The figures are the clock tree check's, on the final layout extracted as sign-off extracts it, for the 1,132 registers and the one SRAM (the action table's) that the west and east ports reach through logic alone, or that drive them.
 
 .. list-table::
    :header-rows: 1
@@ -33,19 +33,19 @@ Release 2.0 moves the port registers' clock arrival, which is a boundary figure:
      - Release 1.4: earliest to latest (mean)
      - Release 2.0: earliest to latest (mean)
    * - 1.1 GHz, SS
-     - 273.9 to 314.8 ps (292.2)
-     - 266.1 to 291.3 ps (275.6)
+     - 271.7 to 309.8 ps (287.5)
+     - 267.2 to 292.3 ps (279.6)
    * - 1.1 GHz, FF
-     - 143.9 to 172.5 ps (153.6)
-     - 137.2 to 159.1 ps (145.9)
+     - 141.9 to 165.7 ps (151.3)
+     - 138.9 to 158.3 ps (150.3)
    * - 1.2 GHz, SS
-     - 286.9 to 322.5 ps (302.4)
-     - 258.3 to 277.5 ps (269.1)
+     - 272.0 to 320.9 ps (297.1)
+     - 255.7 to 282.3 ps (265.4)
    * - 1.2 GHz, FF
-     - 155.5 to 180.1 ps (165.1)
-     - 132.4 to 149.0 ps (143.1)
+     - 150.7 to 176.0 ps (162.8)
+     - 132.4 to 153.9 ps (141.3)
 
-Release 1.4's figures are those of release runs r10 and r11, release 2.0's those of record c9 and release runs r12 and r13.
+Both columns are record c10's: the clock tree check of commit 1b391fb on release 2.0's layouts, rebuilt byte for byte from their ECO base hashes, and on release 1.4's layouts, rebuilt from commit 80fc442. Up to release 2.0's release runs the check looked its registers up by a name that no register of a bus matched, and on release 2.0's 1.2 GHz layout measured 85 cells, of which 20 are port registers. The figures that these notes gave before record c10 came from that set and are withdrawn: 266.1 to 291.3 ps (275.6) and 137.2 to 159.1 ps (145.9) at 1.1 GHz, 258.3 to 277.5 ps (269.1) and 132.4 to 149.0 ps (143.1) at 1.2 GHz for release 2.0, and 273.9 to 314.8 ps (292.2), 143.9 to 172.5 ps (153.6), 286.9 to 322.5 ps (302.4) and 155.5 to 180.1 ps (165.1) for release 1.4. A chip that balanced its trees to the withdrawn figures should balance again to those above. The timing models came from the layouts themselves and are unchanged.
 
 Hold inside the block at FF is +8.1 ps at 1.1 GHz and +7.6 ps at 1.2 GHz (an estimate, on a table write into the template SRAM) in release 1.3 (runs r8 and r9), against +7.7 and +7.4 ps in release 1.2; release 2.0's figures are in the README. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
 

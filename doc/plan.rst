@@ -429,6 +429,14 @@ north-east corner. Three further attempts, each described in record c9, did not 
 - a region that kept only the 512 output registers by their east pins (trial e6): global route read -134.0 ps at
   1.1 GHz, for the same crowding as e3.
 
+The port registers are found by walking the layout's nets from the west and east ports to the first register or
+SRAM. Up to release 2.0 the clock tree check and the clock tree stage looked the registers up by the timer's
+names, in which a bus index is not escaped as in the layout, so the walk passed every register of a bus and the
+window was judged on 85 cells, most of them deeper in the block. The check now finds 1,132 port registers and one
+SRAM, the action table's, and reads the window at 12.7 ps (1.1 GHz) and 16.9 ps (1.2 GHz) at SS on release 2.0's
+layouts (record c10). The clock tree stage still pulls the wrong set towards the mean; its fix changes the layouts
+and waits for the next all-layer revision.
+
 Power grid
 ~~~~~~~~~~
 
@@ -494,6 +502,18 @@ Release 1.2 left two weaknesses that g1 found, because the grade closed with the
 
 - Setup and slew repair used the hold buffers (HB cells) as plain buffers, since the flow freed them before one repair call that took slew, setup and hold together. In g1, 961 of the 3,686 HB cells were such buffers, at 80 to 130 ps each, and in release 1.2's final layouts 1,236 (1.1 GHz) and 1,080 (1.2 GHz) were (record m1). Every stage now repairs hold with the HB cells freed, then slew and setup with them barred, then hold again with them freed. The first hold repair is needed because the router's setup repair also mends the hold misses it finds, and takes its own repair back when hold ends worse, which it did at the 1.1 GHz route stage with plain buffers alone (record c7).
 - ``out_ready`` reached the egress clock gates' enables through nine cells, into a clock gate of the DC series whose enable setup is 1.6 to 1.8 times that of a plain gate (90.7 ps against about 52 ps at that path's slews). The gates also sit high in the tree (clock at 144 ps against the registers' mean of 325 ps in g1), so this path set the input ports' margin. The layout now bars the DC series, which takes the gate's enable setup to 42.9 ps. The tree then feeds the weaker plain gate 60 ps higher, so at 1.2 GHz the path runs through six cells with +46.0 ps at SS, against nine cells and +54.2 ps in release 1.2, and is no longer the grade's worst path at any corner. At 1.1 GHz it runs through a buffer and the enable gate, +116.9 ps (record c7). Feeding these two gates lower in the tree is the next step, and is left open.
+
+Release 2.0 leaves the 1.2 GHz grade at +15.2 ps of setup in sign-off, against the target of +30 ps. Record c10
+read the cause on both layouts and made three attempts, none released. ``in_action[9]`` carries four HB3 cells
+into the action SRAM's address, and its hold at FF has 27.0 ps to spare on the extraction, since the route stage
+padded it on the global route's estimate; removing or resizing such surplus padding on the extraction (trial t3)
+takes that path to +52.6 ps. The next path, ``in_length[0]`` into the ``in_ready`` register, then reads +27.5 ps
+with the slow corner alone and +34.4 ps in the flow: the flow times with both corners loaded, and its input delays
+then count from a reference arrival 6.9 ps earlier than a session with the slow corner alone, as sign-off times,
+so its repair stops short on every input path. Earlier SRAM clocks met the target on the flow's figures only at
+the route stage (t2, +30.8 ps, lost in the ECO round) or not at all (t1, +29.5 ps), since against the registers'
+mean the extraction put the pool SRAMs up to 27 ps later than the placement estimate that chose their feeds. The
+next all-layer revision would time the repair's input paths with the slow corner alone and keep t3's surplus step.
 
 Instance ledger
 ---------------
@@ -585,7 +605,7 @@ The block is 662 instances over release 1.1's target of at most 50,000 logic ins
 
 Release 1.3 holds 50,295 logic instances at 1.1 GHz and 50,080 at 1.2 GHz, 295 and 80 over the target, with its 793 spare cells counted apart as the ledger's own class (runs r8 and r9). The spares are not logic of the function, so the target is judged without them. The per-class counts of both grades, beside release 1.2's, are in record c7.
 
-Release 2.0 removes cells that serve no function and keeps the rest. Before placement, an inverter whose only load is a second inverter goes with it, and the second one's loads take the first one's input (71 pairs at 1.1 GHz, 84 at 1.2 GHz). The structure of the first layout of release 2.0 showed few others (record c9): 348 inverter pairs in all, of which the setup repair makes and keeps 204 as repeaters, 678 buffers whose only load is a buffer, mostly chains of hold cells, and almost no duplicated logic. The 6,434 inverters behind the scan flops' QN outputs stay: synthesis already folds the inversion into the next gate where the kit has a cell for it, and the rest sit between registers, before port buffers and on mux selects, where only registers stored in complement would remove them, which sign-off's RTL check cannot pair. The 555 output port buffers could go, since the QN inverter behind each port register can drive its pin, but at 1.2 GHz that cost about 40 ps on ``out_ready`` into the egress gates, and sign-off asks for a buffer at each port that switches, so they stay. The hold cells set the rest. Across the layouts of record c9 the 1.1 GHz grade held 49,308 to 50,440 logic instances, with 341 to 1,031 hold cells at the SRAM inputs, between layouts that differed in little but the places of the spare kits. Release 2.0 holds 50,375 logic instances at 1.1 GHz and 50,252 at 1.2 GHz, 375 and 252 over the target, with 1,072 spare cells apart. The target stays open.
+Release 2.0 removes cells that serve no function and keeps the rest. Before placement, an inverter whose only load is a second inverter goes with it, and the second one's loads take the first one's input (71 pairs at 1.1 GHz, 84 at 1.2 GHz). The structure of the first layout of release 2.0 showed few others (record c9): 348 inverter pairs in all, of which the setup repair makes and keeps 204 as repeaters, 678 buffers whose only load is a buffer, mostly chains of hold cells, and almost no duplicated logic. The 6,434 inverters behind the scan flops' QN outputs stay: synthesis already folds the inversion into the next gate where the kit has a cell for it, and the rest sit between registers, before port buffers and on mux selects, where only registers stored in complement would remove them, which sign-off's RTL check cannot pair. The 555 output port buffers could go, since the QN inverter behind each port register can drive its pin, but at 1.2 GHz that cost about 40 ps on ``out_ready`` into the egress gates, and sign-off asks for a buffer at each port that switches, so they stay. The hold cells set the rest. Across the layouts of record c9 the 1.1 GHz grade held 49,308 to 50,440 logic instances, with 341 to 1,031 hold cells at the SRAM inputs, between layouts that differed in little but the places of the spare kits. Release 2.0 holds 50,375 logic instances at 1.1 GHz and 50,252 at 1.2 GHz, 375 and 252 over the target, with 1,072 spare cells apart. The target stays open. Record c10 made three more attempts. Hold padding into SRAM inputs is 735 of the 3,042 padding cells at 1.1 GHz and 445 of 2,657 at 1.2 GHz, because most SRAMs' clock pins arrive after the registers' mean, by up to 20 ps at SS, where the plan asks for 5 ps ahead; clocking them earlier from the levels above the leaf feeds (t1, t2) gave 50,610 and 49,776, then 50,114 at 1.1 GHz, with the 1.2 GHz layout of t2 lost to a detour in the ECO round's reroute. Removing padding that the extraction shows to be surplus (t3) removed 57 and 81 cells, which the hold repair behind it partly took back: 50,329 and 50,230.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -66,6 +66,12 @@ metal-only change starts from. The lock holds release 1.4's bench and model, whi
 The chip's boundary is release 1.4's, pin by pin (``make check-boundary``), except the port registers' clock
 arrival, which the integration notes give for both releases.
 
+After the release runs, record c10 found that the clock tree check had looked port registers up by names that no
+register of a bus matched, so the port register window and the port registers' clock arrival that the
+integration notes gave were measured on a wrong set. Commit 1b391fb corrects the check and adds a planted fault
+for the window; the integration notes now give the corrected arrival of both releases, measured on the release
+layouts rebuilt byte for byte. The layouts, hand-off views and timing models of release 2.0 are unchanged.
+
 Release 1.4
 -----------
 

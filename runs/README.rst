@@ -356,3 +356,14 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0
      - 9,509
      - `r13/record.rst`
+   * - c10
+     - 1b391fb
+     - release 2.0's layouts rebuilt and release 1.4's rebuilt, under the corrected clock tree check; trials t1 to t3
+       of both grades (not released); power and IR drop of the 1.2 GHz grade
+     - t3: +76.7; +34.4 (flow's figures)
+     - t3: 0
+     - t3: +8.1; +8.1 (flow's figures)
+     - not recorded
+     - 0 router markers in every trial
+     - t3: 9,471; 9,496
+     - `c10/record.rst`
