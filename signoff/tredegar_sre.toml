@@ -86,6 +86,7 @@ needs = [
   "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
   "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
   "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/cts.def",
 ]
 
 [[fault]]

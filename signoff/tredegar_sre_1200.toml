@@ -86,6 +86,7 @@ needs = [
   "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
   "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
   "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/cts.def",
 ]
 
 [[fault]]
