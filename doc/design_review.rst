@@ -430,7 +430,7 @@ the chip balances to. The rows name the test or run that covers each case.
      - The clock tree check looked port registers up by the timer's names, in which a bus index is not escaped as it is in the layout, so no register of a bus matched: the window and the port registers' insertion were measured over 85 cells, of which 20 are port registers at 1.2 GHz, and the integration notes gave figures of that set. The clock tree stage's step that pulls port registers to their mean has the same lookup.
      - high
      - The check takes the timer's registers through the layout's names and stops at every register, at the SRAMs and at clock nets: 1,132 port registers in each grade, the window 12.7 and 16.9 ps at SS on release 2.0, and 22.2 and 25.1 ps on a rebuild of release 1.4. The integration notes give the corrected figures of both releases and withdraw the old ones. The clock tree stage keeps the old lookup in release 2.0, whose layouts a fix would change; it is open for the next all-layer revision. Sign-off's own clocks check found the port registers itself and passed.
-     - ``make check-clock-tree`` and the planted fault ``port_register_window`` (record c10)
+     - ``make check-clock-tree`` and the planted fault ``port_register_window``, caught with the other 18 by sign-off's fault check on both grades (record c10)
    * - N17
      - The 1.2 GHz setup target (+30 ps) and the instance target (50,000) stay missed, and the flow's figures read better than sign-off's.
      - medium

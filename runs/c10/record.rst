@@ -28,8 +28,11 @@ the SRAMs and at clock nets, and finds 1,132 port registers in each grade, of wh
 as the plan says. A planted fault (``port_register_window.patch``) hangs the ``in_ready`` register behind four
 clock buffers at the clock tree stage; ``make check-clock-tree CLOCK_STAGE=cts`` then reports it 107.3 ps from the
 mean at SS and fails, and passes on the stage without the patch (largest offset 18.6 ps on the placement
-estimate). Both configurations list the fault. Sign-off's own ``clocks`` check, which finds port registers by
-itself, passed in release 2.0's record and release runs (c9, r12 and r13: 16 of 16 items).
+estimate). Both configurations list the fault. ``signoff run ... --only faults`` on each grade first failed it,
+since its copy of the project had no clock tree stage DEF for the run without the fault; with the stage's files
+among the fault's needs (7c00ad3) both grades caught 19 of 19 planted faults (``faults_1100.txt``,
+``faults_1200.txt``). Sign-off's own ``clocks`` check, which finds port registers by itself, passed in release
+2.0's record and release runs (c9, r12 and r13: 16 of 16 items).
 
 .. list-table:: Port registers' clock arrival, corrected check, on the extraction that sign-off uses
    :header-rows: 1
