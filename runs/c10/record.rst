@@ -136,3 +136,9 @@ and a 99th percentile of 0.165 mW. The drop is local: the mean over that 20 by 1
 tile's mean exceeds 6.2 mV. The grid there is the block's regular one (VSS straps on M5 every 5.12 um, at x 121.5
 and 126.7 um, and M6 at y 2.7 and 12.9 um). The drop stays under the 3% limit; spreading that buffer pile, by a
 placement blockage or padding in the channel, is left to the next all-layer revision.
+
+CI
+--
+
+A fresh clone of 7c00ad3, with ``build/`` empty and an empty HOME, ran ``.ci/run`` to exit 0 in 13 minutes (the
+ring control copy failing as it must). The commits after it change records and documents only.
