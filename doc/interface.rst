@@ -316,7 +316,7 @@ The list gives ``n = L`` entries in the SRH, or ``n = ceil(L/4)`` when compresse
      - template
    * - 24 to 39
      - destination address
-     - ``s_1``, or for a compressed list the locator block, ``c_1`` and 32 zero bits
+     - ``s_1``, or for a compressed list the locator block, ``c_1``, 30 zero bits and index 3 (bits 1:0 = 11)
    * - 40
      - SRH next header
      - template
@@ -342,7 +342,7 @@ The list gives ``n = L`` entries in the SRH, or ``n = ceil(L/4)`` when compresse
      - segment list entry j (j = 0 to n-1)
      - see below
 
-An uncompressed list puts ``s_{L-j}`` in entry j, so entry 0 holds the last segment and entry n-1 the first. A compressed list of C-SIDs ``c_1`` to ``c_L`` is reversed to ``r_k = c_{L-k}`` (k = 0 to L-1), and entry j holds ``r_{4j}`` to ``r_{4j+3}``: ``r_{4j+i}`` in bits ``32i+31:32i`` of the 128-bit entry, with zeros where k reaches L. Entry j is then sent most significant byte first, as every 128-bit field is.
+An uncompressed list puts ``s_{L-j}`` in entry j, so entry 0 holds the last segment and entry n-1 the first. A compressed list follows End with REPLACE-C-SID of the Compressed SRv6 Segment List Encoding (RFC 9800, section "REPLACE-C-SID Flavor"), with 32-bit C-SIDs, so the index is the two least significant bits of the destination's argument and slot ``i`` of an entry is its bits ``127-32i`` to ``96-32i``. Entry ``n-1-m`` holds ``c_{4m+i+1}`` in bits ``32i+31:32i`` (i = 0 to 3), with zeros where ``4m+i+1`` exceeds L. The first C-SID is then in slot 3 of entry n-1, as the destination's index says, and an endpoint reads ``c_1`` to ``c_L`` in order. For L = 2 the destination ends ``10000001 00000003`` for ``c_1 = 0x10000001``, and entry 0 is ``00000000 00000000 20000002 10000001`` in the order of the wire. Every entry is sent most significant byte first, as every 128-bit field is.
 
 Output
 ~~~~~~

@@ -106,10 +106,11 @@ module sre_header_builder
   assign header_write = write_q;
 
   // ASSEMBLY, CYCLE 6
-  // Multi-byte fields go most significant byte first.
+  // Multi-byte fields go most significant byte first. A compressed destination
+  // carries the first C-SID and argument index 3, its word in Segment List[n - 1].
   logic [127:0] destination;
 
-  assign destination = compressed_q ? {locator_q, first_segment[31:0], 32'd0} : first_segment;
+  assign destination = compressed_q ? {locator_q, first_segment[31:0], 32'd3} : first_segment;
 
   always_comb begin
     header_bytes = '0;

@@ -23,19 +23,34 @@ module sre_reversal
   end
 
   // SELECTS, CYCLE 4
-  // List entry k sits in bank register 4 * (k div 4) + (p + k) mod 4. SRH entry j
-  // takes list entry L - 1 - j, and nothing for j of L and more. Rotate and
-  // reverse are folded into one one-hot select per SRH entry.
+  // List entry k sits in bank register 4 * (k div 4) + (p + k) mod 4. Rotate and
+  // reverse are folded into one one-hot select per entry register. A plain list
+  // puts list entry L - 1 - j into register j. A compressed list of n = ceil(L / 4)
+  // containers puts C-SID k into word k mod 4 of Segment List[n - 1 - k div 4],
+  // the order in which REPLACE-C-SID endpoints read them, and register 4e + w holds
+  // word w of Segment List[e]. Words of Segment List[PACKED_MAX - 1] at LIST_MAX
+  // and above borrow the registers of the same words of Segment List[0], which
+  // hold nothing whenever a list reaches Segment List[PACKED_MAX - 1].
+  localparam int BORROW_FROM = LIST_MAX - 4 * (PACKED_MAX - 1);   // first borrowed word
+
+  function automatic int csid_register(int k, int length);
+    int containers = (length + 3) / 4;
+    int slot = 4 * (containers - 1 - k / 4) + k % 4;
+    return (slot < LIST_MAX) ? slot : k % 4;
+  endfunction
+
   logic [7:0] select_q [LIST_MAX];
   logic [3:0] first_select_q;
   logic [7:0] select_next [LIST_MAX];
   logic [3:0] first_select_next;
+  logic       full_next;
 
   always_comb begin
     for (int j = 0; j < LIST_MAX; j++) begin
       select_next[j] = '0;
       for (int k = 0; k < LIST_MAX; k++) begin
-        if (j + k + 1 == int'(packet_list_length)) begin
+        if (packet_compressed ? (k < int'(packet_list_length) && csid_register(k, int'(packet_list_length)) == j)
+                              : (j + k + 1 == int'(packet_list_length))) begin
           select_next[j][4 * (k / 4) + ((int'(packet_rotate) + k) % 4)] = 1'b1;
         end
       end
@@ -43,6 +58,7 @@ module sre_reversal
     for (int b = 0; b < 4; b++) begin
       first_select_next[b] = (packet_rotate == 2'(b));
     end
+    full_next = (int'(packet_list_length) > 4 * (PACKED_MAX - 1));
   end
 
   always_ff @(posedge clk) begin
@@ -54,6 +70,9 @@ module sre_reversal
   logic [127:0] reversed_q [LIST_MAX];
   logic [127:0] first_q;
   logic         compressed_q;
+  logic         plain_q;         // not compressed
+  logic         pack_short_q;    // compressed, fewer than PACKED_MAX containers
+  logic         pack_full_q;     // compressed, PACKED_MAX containers
   logic         first_clk;
   logic [127:0] reversed_next [LIST_MAX];
   logic [127:0] first_segment_next;
@@ -99,23 +118,33 @@ module sre_reversal
   always_ff @(posedge first_clk) begin
     first_q      <= first_segment_next;
     compressed_q <= packet_compressed;
+    plain_q      <= ~packet_compressed;
+    pack_short_q <= packet_compressed & ~full_next;
+    pack_full_q  <= packet_compressed & full_next;
   end
 
   // PACK, CYCLE 6
-  // A compressed list puts reversed C-SIDs 4j to 4j + 3 into SRH entry j, low word
-  // first. Only the first PACKED_MAX entries can hold C-SIDs.
+  // Word w of SRH entry e takes C-SID register 4e + w, or the register it
+  // borrows. Only the first PACKED_MAX entries can hold C-SIDs.
   for (genvar j = 0; j < LIST_MAX; j++) begin : g_entry
-    logic [127:0] packed_entry;
-
     for (genvar i = 0; i < 4; i++) begin : g_word
-      if (j < PACKED_MAX && 4 * j + i < LIST_MAX) begin : g_csid
-        assign packed_entry[32 * i +: 32] = reversed_q[4 * j + i][31:0];
-      end else begin : g_zero
-        assign packed_entry[32 * i +: 32] = '0;
+      logic [31:0] plain_word;
+
+      assign plain_word = reversed_q[j][32 * i +: 32];
+
+      if (PACKED_MAX > 1 && j == 0 && i >= BORROW_FROM) begin : g_lent
+        assign srh_entries[128 * j + 32 * i +: 32] = ({32{plain_q}} & plain_word)
+                                                   | ({32{pack_short_q}} & reversed_q[i][31:0]);
+      end else if (PACKED_MAX > 1 && j == PACKED_MAX - 1 && 4 * j + i >= LIST_MAX) begin : g_borrowed
+        assign srh_entries[128 * j + 32 * i +: 32] = ({32{plain_q}} & plain_word)
+                                                   | ({32{pack_full_q}} & reversed_q[i][31:0]);
+      end else if (j < PACKED_MAX && 4 * j + i < LIST_MAX) begin : g_csid
+        assign srh_entries[128 * j + 32 * i +: 32] = ({32{plain_q}} & plain_word)
+                                                   | ({32{compressed_q}} & reversed_q[4 * j + i][31:0]);
+      end else begin : g_plain
+        assign srh_entries[128 * j + 32 * i +: 32] = {32{plain_q}} & plain_word;
       end
     end
-
-    assign srh_entries[128 * j +: 128] = compressed_q ? packed_entry : reversed_q[j];
   end
 
   assign first_segment = first_q;
