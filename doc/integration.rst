@@ -123,14 +123,14 @@ fast view with a larger hold requirement takes that excess off the +8.3 ps, so t
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own domain. A pin must be low at one rising edge of its clock to be seen. Both clocks must run during reset. A domain enters reset at the second edge after its synchronizer first sees the pin low and leaves it at most 12 ``ring_clk`` cycles after the pin is seen high, once the other domain has cleared its side of the request handshake. The two resets may be applied in any order and any overlap.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a two-flop synchronizer in its own domain. A pin must be low at one rising edge of its clock to be seen. Both clocks must run during reset. A domain enters reset at the second edge after its synchronizer first sees the pin low and leaves it at most 8 cycles of its own clock and 6 of the other's after its synchronizer first sees the pin high (12 ``ring_clk`` cycles at the rated clocks), once the other domain has cleared its side of the request handshake. The two resets may be applied in any order and any overlap.
 
 A core reset cuts off an output packet that is in progress without ``out_eop``. The MAC must drop such a packet. After reset the ingress discards beats until ``in_sop``, so the scheduler may also cut a packet short at reset.
 
 Latency
 -------
 
-With ``out_ready`` high the first output beat of every packet leaves exactly 8 ``core_clk`` cycles after its sop beat, and the MAC's one-step timestamp correction uses this figure. After backpressure the figure returns with the first packet taken while ``out_ready`` has been high for a cycle. The block never sends a first beat earlier than 8 cycles after its sop.
+With ``out_ready`` high the first output beat of every packet leaves exactly 8 ``core_clk`` cycles after its sop beat, and the MAC's one-step timestamp correction uses this figure. After backpressure the figure returns with the first packet taken while ``out_ready`` has been high for a cycle. The block never offers a first beat (``out_valid``) earlier than 8 cycles after its sop.
 
 Physical
 --------

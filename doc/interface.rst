@@ -375,7 +375,7 @@ A packet with a framing error is counted once. An action error takes precedence 
 Timing at the ports
 -------------------
 
-With ``out_ready`` high, the first beat of every packet transfers exactly ``LAT = 8`` cycles after its sop beat, and a packet's beats leave in consecutive cycles once its payload has arrived. ``in_ready`` is low in the cycle after a taken sop beat that closes its packet, so at most one sop is taken every second cycle.
+With ``out_ready`` high, the first beat of every packet transfers exactly ``LAT = 8`` cycles after its sop beat, and each later beat transfers no later than the cycle after the one before it or LAT cycles after the input beat that holds its last payload byte, whichever is later. ``in_ready`` is low in the cycle after a taken sop beat that closes its packet, so at most one sop is taken every second cycle.
 
 A sop beat is taken in cycle c only if c is at least T cycles after the previous sop beat, T being the previous packet's output length, and the engine still owes at most ``LAT`` output beats of earlier packets, counted as the output lengths of all packets taken before c, less the beats that transferred at the east port before cycle c-1, less one if ``out_valid`` was high in cycle c-1. With ``out_ready`` high in cycle c-1 this count is exact, so a packet taken then leaves exactly LAT cycles later as long as ``out_ready`` stays high and the earlier packets' beats came in consecutive cycles. After backpressure the engine therefore returns to LAT with the first packet taken with ``out_ready`` high in the cycle before its sop. When the scheduler offers packets without gaps, each sop is taken T cycles after the previous one and the output carries one beat every cycle.
 
@@ -451,9 +451,9 @@ Registers
 
 Other addresses read 0 and ignore writes. Unused register bits read 0.
 
-A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. Busy is taken as it stands in the ring cycle of the write's data word, so a write to ``COMMAND`` in the cycle in which busy clears is ignored too.
+A command sets busy, and busy clears when it completes. While busy is set, writes to ``TABLE``, ``INDEX``, ``DATA*`` and ``COMMAND`` are ignored, so the staged request stays as it was sent. Busy is taken as it stands in the ring cycle of the write's data word, so a write to ``COMMAND`` in the last cycle in which busy is set is ignored too.
 
-A command that sets busy keeps it set at least through the data word of the next frame when a single idle cycle separates the two frames, at any ratio of the two clocks. If the command's data word is in ring cycle n, busy is set from cycle n+1 and clears in cycle n+4 at the earliest. The request leaves for the core at the end of cycle n, and its acknowledge passes a two-flop synchronizer on ``ring_clk`` before busy clears, which takes three ring edges at least. An acknowledge of an earlier command has always passed that synchronizer by cycle n, also after a reset of either domain, so it cannot end the new command. A core reset is the one exception: if the ring sees the core in reset in cycle n+1 or n+2, the command completes with dropped set and busy clears at the end of that cycle.
+A command that sets busy keeps it set at least through the data word of the next frame when a single idle cycle separates the two frames, at any ratio of the two clocks. If the command's data word is in ring cycle n, busy is set from cycle n+1 and reads 0 in cycle n+4 at the earliest. A command keeps busy set for at most 6 ``ring_clk`` cycles at the rated clocks (``core_clk`` at 1.1 or 1.2 GHz, ``ring_clk`` at 250 MHz), and busy then reads 0 in cycle n+7 at the latest. The request leaves for the core at the end of cycle n, and its acknowledge passes a two-flop synchronizer on ``ring_clk`` before busy clears, which takes three ring edges at least. The longest case is a segment pool access, which waits at most 8 core cycles for a macro cycle that no lookup reads. With one core period allowed for each crossing, its acknowledge then reaches the ring's synchronizer at most 15 core cycles (13.6 ns at 909 ps) after the end of cycle n, within four ring cycles. An acknowledge of an earlier command has always passed that synchronizer by cycle n, also after a reset of either domain, so it cannot end the new command. A core reset is the one exception: if the ring sees the core in reset in cycle n+1 or n+2, the command completes with dropped set and busy clears at the end of that cycle.
 
 An ignored write sets overrun in the cycle of its data word, whatever the data word holds, and a ``STATUS`` read in any later frame returns it. Writes to ``STATUS`` and ``SCRATCH`` are performed while busy is set. Neither they nor writes to ``ID``, the ``SNAP`` registers or unused addresses set overrun, and no read does. Writing ``STATUS`` with bit 3 set clears it, and so does a ring reset.
 
@@ -518,12 +518,14 @@ Requests that meet
      - ignored, busy and the staging words unchanged, overrun set
    * - overrun set and cleared in one cycle
      - impossible. A node performs one access per command frame and a frame addresses one register, so no cycle holds both an ignored write and a write to ``STATUS``. A write to ``STATUS`` is never ignored, so the clearing write cannot set the bit
+   * - dropped set and cleared in one cycle
+     - the set wins: a command that completes with dropped in the cycle of a ``STATUS`` write clearing bit 1 leaves dropped set
    * - overrun set and ring reset in one cycle
      - the reset wins. The node takes no word while in reset, so the write is not performed and overrun reads 0 after the reset like every other ring register
    * - overrun across a core reset
      - kept, since a core reset does not clear it. While the ring sees the core in reset the bit acts as in any other cycle: a write ignored because busy is still set sets it, and once the core reset has cleared busy, writes are performed and do not set it
    * - command completes in the cycle of an ignored write
-     - busy clears and overrun is set in that same cycle. The write stays ignored, so a ``COMMAND`` write in that cycle launches nothing
+     - busy is still set in that cycle and reads 0 in the next, and overrun is set. The write stays ignored, so a ``COMMAND`` write in that cycle launches nothing
    * - command frame with no data word
      - dropped, nothing changes
    * - ring word while the ring is in reset
@@ -536,7 +538,7 @@ Each domain has its own reset pin, passed through a two-flop synchronizer, and e
 
 A domain enters reset at the second rising edge of its clock after the edge that first samples its pin low. From that edge the domain's port registers show reset: ``in_ready`` and ``out_valid`` low for the core, ``ring_out_valid`` low for the ring. A pin must be low at one rising edge of its clock to be seen.
 
-Before a domain leaves reset it makes sure that the other domain has cleared the request handshake between them. It tells the other domain that it is in reset while its pin is low, withdraws that once the pin is high and the other domain has answered, and then signals again and waits for the answer. It leaves reset at the edge after the second answer arrives, at most 12 ``ring_clk`` cycles after its synchronizer first sees the pin high. A reset pulse of any length therefore has the same effect. The core's first cycle out of reset is the first cycle with ``in_ready`` high. The ring node's first cycle out of reset is the first in which a word it receives is passed on, and it takes no command in that cycle, since it has not yet seen an idle cycle.
+Before a domain leaves reset it makes sure that the other domain has cleared the request handshake between them. It tells the other domain that it is in reset while its pin is low, withdraws that once the pin is high and the other domain has answered, and then signals again and waits for the answer. It leaves reset at the edge after the second answer arrives, at most 8 cycles of its own clock and 6 of the other's after its synchronizer first sees the pin high (12 ``ring_clk`` cycles at the rated clocks). A reset pulse of any length therefore has the same effect. The core's first cycle out of reset is the first cycle with ``in_ready`` high. The ring node's first cycle out of reset is the first in which a word it receives is passed on, and it takes no command in that cycle, since it has not yet seen an idle cycle.
 
 .. list-table::
    :header-rows: 1
