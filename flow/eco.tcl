@@ -18,7 +18,7 @@ proc repair_round {setup_margin hold_margin {electrical 0}} {
   global_route -end_incremental
   lassign [split $::signal_layers -] bottom top
   detailed_route -output_drc $::env(STAGE_REPORTS)/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
-  filler_placement $::filler_cells
+  place_fillers
   global_connect
   check_placement -verbose
   read_extracted_parasitics [string map {.odb.tmp .spef} $::env(STAGE_DB)]

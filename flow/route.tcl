@@ -47,7 +47,7 @@ if {$markers ne ""} {
 set antennas [check_antennas -report_file $env(STAGE_REPORTS)/antennas.rpt]
 
 # FILLERS
-filler_placement $filler_cells
+place_fillers
 global_connect
 check_placement -verbose
 

@@ -30,27 +30,35 @@ set site_width [$site getWidth]
 set rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  # Fillers and decaps may stand in a padding site: the site stays free of logic, and the kit's DRC wants
-  # every row filled.
-  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
+  # Fillers may stand in a padding site, since they hold no devices and the kit's DRC wants every row filled.
+  # Decaps are spacers too, but hold devices.
+  if {[$master isBlock] || ![$inst isPlaced] ||
+      ([$master getType] eq "CORE_SPACER" && ![string match DECAP* [$master getName]])} {
     continue
   }
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName] \
+    [expr {[string match DECAP* [$master getName]] ? [$master getName] : ""}]]
 }
 set checked 0
 set intrusions 0
+set decap_sites 0
 dict for {y cells} $rows {
   set previous {}
   foreach cell [lsort -integer -index 0 $cells] {
-    lassign $cell x0 x1 is_padded name
+    lassign $cell x0 x1 is_padded name decap_master
     incr checked $is_padded
     if {[llength $previous]} {
-      lassign $previous px0 px1 previous_padded previous_name
+      lassign $previous px0 px1 previous_padded previous_name previous_decap_master
       if {($is_padded || $previous_padded) && $x0 - $px1 < $padding_sites * $site_width} {
         incr intrusions
+        set decap [string trim "$decap_master $previous_decap_master"]
+        if {$decap ne ""} {
+          incr decap_sites
+        }
         if {$intrusions <= 10} {
-          fault "padding: $previous_name and $name at y [microns $y] are [microns [expr {$x0 - $px1}]] um apart"
+          set what [expr {$decap ne "" ? ", a decap ($decap) in the padding site" : ""}]
+          fault "padding: $previous_name and $name at y [microns $y] are [microns [expr {$x0 - $px1}]] um apart$what"
         }
       }
     }
@@ -60,7 +68,7 @@ dict for {y cells} $rows {
 if {$intrusions > 10} {
   fault "padding: [expr {$intrusions - 10}] more intrusions"
 }
-puts "padding: $checked padded cells checked, $intrusions intrusions"
+puts "padding: $checked padded cells checked, $intrusions intrusions, $decap_sites of them by a decap"
 
 # RESERVED STRIPES
 # No block metal on M6 or M7 inside a stripe: supply wires and vias, signal wires and vias, and pins.
