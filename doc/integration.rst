@@ -172,7 +172,7 @@ The order of the flops on each chain follows their places, so it differs between
 Hand-off views
 --------------
 
-In release 1.4 the views came from the ECO layout of each grade. From release 2.0 they come from each grade's final layout again, and ``make check-boundary`` compares the abstract's pins (name, layer, place and size), outline and reserved-stripe obstructions with a table of release 1.4's abstract (``flow/boundary_1_4.tsv``, written by ``scripts/boundary_table.py``), which both grades must equal. ``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
+The views come from each grade's final layout, and ``make check-boundary`` compares the abstract's pins (name, layer, place and size), outline and reserved-stripe obstructions with a table of release 2.0's abstract (``flow/boundary_2_0.tsv``, written by ``scripts/boundary_table.py``), which both grades must equal. Release 2.0's abstract is the same file as release 1.4's. ``make handoff`` writes the views from the routed database into the ``handoff`` folder of the build and then checks them. Any failed check stops the step with a ``FAIL`` line and the faults found. Each speed grade hands off its own set, made and checked the same way from its own layout: ``make handoff`` gives the 1.1 GHz grade's in ``build/flow/handoff``, and ``make handoff GRADE=1200`` the 1.2 GHz grade's in ``build/1200/flow/handoff``. The two grades share the abstract's pins and obstructions, since outline, pins and stripes are the same, but not the netlist, parasitics, models or constraints.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ Inputs are the final DEF (``final.def`` of the build), the kit's technology LEF,
      - Checks
      - Reads from the kit
    * - padding
-     - one free site on each side of every scan flop, clock gate, full adder and gate of four or more inputs; fillers and decaps may stand in a padding site
+     - one free site on each side of every scan flop, clock gate, full adder and gate of four or more inputs, which holds nothing or a filler (``FILLER``, ``FILLERxp5``), never a decap, since decaps hold devices
      - cell classes from the Liberty (``clock_gating_integrated_cell``, an ``ff`` whose next state selects between two inputs, a sum and a carry function, the count of input pins), and the site width of the rows
    * - stripes
      - no supply wire or via, signal wire or pin shape on M6 or M7 inside a reserved stripe
