@@ -8,13 +8,23 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: equiv scan-sim reset-x
+.PHONY: equiv scan-sim scan-sim-final reset-x
 
 # PLACED NETLIST
 $(VERIFY_BUILD)/placed.v $(VERIFY_BUILD)/placed_functional.v &: $(FLOW_BUILD)/placed.odb scripts/write_netlist.tcl
 	@mkdir -p $(VERIFY_BUILD)
 	@NETLIST_DB=$(FLOW_BUILD)/placed.odb NETLIST=$(VERIFY_BUILD)/placed.v NETLIST_FUNCTIONAL=$(VERIFY_BUILD)/placed_functional.v \
 	$(PNR_RUN) scripts/write_netlist.tcl > $(VERIFY_BUILD)/netlist.log 2>&1 || { tail -20 $(VERIFY_BUILD)/netlist.log; exit 1; }
+
+# FINAL NETLIST
+# Written from the final database as the hand-off netlist is, with the clock tree, the clock gate copies and the
+# hold padding.
+FINAL_NETLIST ?= $(VERIFY_BUILD)/final.v
+$(FINAL_NETLIST): $(FLOW_BUILD)/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	@NETLIST_DB=$(FLOW_BUILD)/final.odb NETLIST=$@.tmp $(PNR_RUN) scripts/write_netlist.tcl > $(VERIFY_BUILD)/final_netlist.log 2>&1 \
+	|| { tail -20 $(VERIFY_BUILD)/final_netlist.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
 
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through a link (build/ may be one), so it runs
@@ -58,6 +68,18 @@ scan-sim: $(SCAN_NETLIST) $(SIM_CELLS) $(VERIFY_BUILD)/scan_chains.svh
 	@mkdir -p $(VERIFY_BUILD)/scan
 	@cd $(VERIFY_BUILD)/scan && $(GATE_SIM_RUN) +incdir+$(abspath $(VERIFY_BUILD)) $(abspath $(SIM_CELLS) $(SIM_MACROS) $(SCAN_NETLIST)) \
 	$(abspath tb/scan_shift_tb.sv) --top scan_shift_tb > sim.log 2>&1; status=$$?; \
+	grep -h '^chain\|^SCAN SHIFT' sim.log || tail -20 sim.log; \
+	grep -q '^SCAN SHIFT PASS' sim.log || status=1; exit $$status
+
+# The final netlist shifts the chains that the trace of the final layout found, with their lengths from its
+# chain report, and its clock gates of other sizes take the models that the trace wrote.
+scan-sim-final: check-scan-chains $(FINAL_NETLIST) $(SIM_CELLS)
+	@echo scan shift through every chain of $(FINAL_NETLIST)
+	@mkdir -p $(VERIFY_BUILD)/final $(VERIFY_BUILD)/scan_final
+	@tclsh scripts/scan_chain_lengths.tcl $(SCAN_CHECK_DIR)/scan_chains.rpt $(VERIFY_BUILD)/final/scan_chains.svh
+	@cd $(VERIFY_BUILD)/scan_final && $(GATE_SIM_RUN) +incdir+$(abspath $(VERIFY_BUILD)/final) \
+	$(abspath $(SIM_CELLS) $(SIM_MACROS) $(SCAN_CHECK_DIR)/clock_gates.v $(FINAL_NETLIST)) $(abspath tb/scan_shift_tb.sv) \
+	--top scan_shift_tb > sim.log 2>&1; status=$$?; \
 	grep -h '^chain\|^SCAN SHIFT' sim.log || tail -20 sim.log; \
 	grep -q '^SCAN SHIFT PASS' sim.log || status=1; exit $$status
 
