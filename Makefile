@@ -17,6 +17,10 @@ help:
 	@echo "make check-boundary  the hand-off abstract's pins, outline and stripe obstructions against release 1.4's"
 	@echo "make ring-test   the ring handshake test at the ports (ring-control, ring-mutant-equiv: its controls and proof)"
 	@echo "make handoff     the views for chip integration from the final layout into $(FLOW_BUILD)/handoff"
+	@echo "make check-scan-chains  the scan chains of the final layout traced, with the scan enables of their flops and"
+	@echo "                 clock gates, against the stitch report; writes the final chain report and flop order"
+	@echo "make scan-sim    scan shift through every chain of the placed netlist (CI); scan-sim-final: of the netlist"
+	@echo "                 written from the final layout, with the final chain report's lengths"
 	@echo "make ledger      every instance of the final layout in one class, as a table"
 	@echo "make check-spares  the spare cell kits of a stage (SPARES_STAGE, default placed): count, tie-off, padding, reach;"
 	@echo "                 SPARES_USED=FILE holds the spares that a metal-only change used to its list"
@@ -46,8 +50,8 @@ check-vt: place
 # The final layout of a grade, its hand-off views and own checks, the ECO base judged against its hashes, and the
 # sign-off run. SIGNOFF_FLAGS passes --record for a closure run and --release for a release. The ring timing and
 # the other reports that read the sign-off run's parasitics come after it.
-signoff: finish handoff check-boundary check-floorplan check-clock-tree check-ring-leaves check-vt equiv scan-sim \
-  reset-x base
+signoff: check-stage-keys finish handoff check-boundary check-floorplan check-clock-tree check-ring-leaves check-vt equiv \
+  check-scan-chains scan-sim-final reset-x base
 	$(MAKE) check-rules RULES_STAGE=final
 	$(MAKE) check-spares SPARES_STAGE=final
 	$(MAKE) check-vt VT_DEF=$(FLOW_BUILD)/final.def
@@ -58,11 +62,11 @@ signoff: finish handoff check-boundary check-floorplan check-clock-tree check-ri
 # CI
 # The 1.2 GHz grade builds the same RTL, so its bench, scan and reset simulations would repeat the 1.1 GHz
 # grade's. Its own configuration, layout through placement, checks, equivalence and early sign-off run.
-ci: bench ring-test ring-control ring-mutant-equiv ring-equiv-control place check-floorplan check-rules check-spares \
-  check-vt equiv scan-sim reset-x signoff-early
+ci: bench ring-test ring-control ring-mutant-equiv ring-equiv-control check-stage-keys place check-floorplan check-rules \
+  check-spares check-vt equiv scan-sim reset-x signoff-early
 	$(MAKE) ci-grade GRADE=1200
 
-ci-grade: place check-floorplan check-rules check-spares check-vt equiv signoff-early
+ci-grade: check-stage-keys place check-floorplan check-rules check-spares check-vt equiv signoff-early
 	$(SIGNOFF) run $(CONFIG) --only lock,design --out $(BUILD)/signoff/ci_design
 
 # PICTURES

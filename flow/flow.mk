@@ -86,7 +86,8 @@ define run_layout
 endef
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl rules.tcl cell_classes.tcl pdn.tcl pins.tcl pin_order.tcl scan_swap.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl rules.tcl cell_classes.tcl pdn.tcl pins.tcl pin_order.tcl scan_swap.tcl) \
+  $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl
 FLOORPLAN_KEY_FILES = $(FLOW_BUILD)/synth.v $(SYNCHRONIZERS) $(FUNC_SDC) $(INTERFACE_DOC) $(FLOORPLAN_SCRIPTS)
 $(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.v FORCE
 	$(call stage_key,$(FLOORPLAN_KEY_FILES),$(PNR_DONT_USE) $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
@@ -97,7 +98,8 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.key
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
 # PLACEMENT
-PLACE_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl rules.tcl cell_classes.tcl place.tcl scan_stitch.tcl spares.tcl report.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,settings.tcl setup.tcl rules.tcl cell_classes.tcl place.tcl scan_stitch.tcl spares.tcl report.tcl) \
+  $(KIT)/setRC.tcl
 PLACE_KEY_FILES = $(FLOW_BUILD)/floorplan.odb $(FUNC_SDC) $(PLACE_SCRIPTS)
 $(FLOW_BUILD)/placed.key: $(FLOW_BUILD)/floorplan.odb FORCE
 	$(call stage_key,$(PLACE_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
@@ -109,8 +111,9 @@ place: $(FLOW_BUILD)/placed.odb
 
 # CLOCK TREE
 # From here on the stages time the slow and the fast corner together.
-CORNER_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl extract.tcl rules.tcl cell_classes.tcl clock_nets.tcl) $(PNR_HOOKS)
-CTS_KEY_FILES = $(FLOW_BUILD)/placed.odb $(FUNC_SDC) $(FAST_LIBS) $(CORNER_SCRIPTS) flow/cts.tcl
+CORNER_SCRIPTS = $(addprefix flow/,settings.tcl setup_corners.tcl parasitics.tcl extract.tcl rules.tcl cell_classes.tcl clock_nets.tcl) \
+  $(KIT)/setRC.tcl $(PNR_HOOKS)
+CTS_KEY_FILES = $(FLOW_BUILD)/placed.odb $(FUNC_SDC) $(FAST_LIBS) $(CORNER_SCRIPTS) flow/cts.tcl flow/scan_order.tcl
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb FORCE
 	$(call stage_key,$(CTS_KEY_FILES),$(PNR_DONT_USE) $(THREADS))
 
@@ -311,12 +314,44 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # CHECKS
-.PHONY: check-floorplan check-rules check-spares check-clock-tree
+.PHONY: check-floorplan check-rules check-spares check-clock-tree check-stage-keys check-scan-chains
+
+# Every file that a stage's script sources, directly or through another one, is in that stage's key.
+check-stage-keys:
+	@python3 scripts/check_stage_keys.py --kit $(KIT) --hooks "$(PNR_HOOKS)" --grade $(GRADE_SETTINGS) \
+	  "floorplan=flow/floorplan.tcl $(FLOORPLAN_KEY_FILES)" "placed=flow/place.tcl $(PLACE_KEY_FILES)" \
+	  "cts=flow/cts.tcl $(CTS_KEY_FILES)" "routed=flow/route.tcl $(ROUTE_KEY_FILES)" \
+	  "eco=flow/eco.tcl $(ECO_KEY_FILES)" "final=flow/finish.tcl $(FINAL_KEY_FILES)"
 check-floorplan: $(FLOW_BUILD)/placed.odb
 	@echo floorplan and scan check
 	@FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def PLACED_DEF=$(FLOW_BUILD)/placed.def \
 	$(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
-	sed -n '/^scan chain\|^floorplan\|^PASS\|^FAIL\|^  /p' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+	sed -n '/^scan\|^floorplan\|^PASS\|^FAIL\|^Error\|^  /p' $(FLOW_BUILD)/logs/check_floorplan.log; \
+	grep -q '^PASS' $(FLOW_BUILD)/logs/check_floorplan.log || status=1; exit $$status
+
+# The chains of the final layout, with the scan enables of their flops and of every clock gate, held to the
+# stitch report. The chain report, the flop order and the clock gate models that the final netlist's shift
+# simulation reads are kept only when the trace passes. SPARES_USED names the spares that a metal-only change
+# joined to a chain.
+SCAN_CHECK_DIR = $(FLOW_BUILD)/scan
+SCAN_STITCH_REPORT = $(FLOW_BUILD)/reports/scan_chains.rpt
+SCAN_CLOCK_GATE_MODEL ?= sim/macros/ICGx1_ASAP7_75t_L.v
+SCAN_CHECK_FILES = scan_chains.rpt scan_order.txt clock_gates.v
+$(SCAN_STITCH_REPORT): $(FLOW_BUILD)/placed.odb
+	@test -f $@ || { echo "FAIL: placement wrote no stitch report $@"; exit 1; }
+
+check-scan-chains: $(FLOW_BUILD)/final.odb $(SCAN_STITCH_REPORT)
+	@mkdir -p $(SCAN_CHECK_DIR) $(FLOW_BUILD)/logs
+	@rm -f $(addprefix $(SCAN_CHECK_DIR)/,$(SCAN_CHECK_FILES))
+	@echo scan chain check on final.def
+	@SCAN_DEF=$(FLOW_BUILD)/final.def SCAN_REFERENCE=$(SCAN_STITCH_REPORT) SPARES_USED=$(SPARES_USED) \
+	SCAN_CHAINS_REPORT=$(SCAN_CHECK_DIR)/scan_chains.rpt.new SCAN_ORDER=$(SCAN_CHECK_DIR)/scan_order.txt.new \
+	CLOCK_GATE_MODEL=$(SCAN_CLOCK_GATE_MODEL) CLOCK_GATE_MODELS=$(SCAN_CHECK_DIR)/clock_gates.v.new \
+	$(PNR_RUN) scripts/check_scan_chains.tcl > $(FLOW_BUILD)/logs/check_scan_chains.log 2>&1; status=$$?; \
+	sed -n '/^scan\|^stitch\|^clock gates\|^PASS\|^FAIL\|^Error\|^  /p' $(FLOW_BUILD)/logs/check_scan_chains.log; \
+	grep -q '^PASS' $(FLOW_BUILD)/logs/check_scan_chains.log || status=1; \
+	if [ $$status -ne 0 ]; then exit $$status; fi; \
+	for file in $(SCAN_CHECK_FILES); do mv $(SCAN_CHECK_DIR)/$$file.new $(SCAN_CHECK_DIR)/$$file; done
 
 # RULES_STAGE=final checks the routed layout.
 RULES_STAGE ?= placed

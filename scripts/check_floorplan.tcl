@@ -41,6 +41,9 @@ foreach {edge layers} {west {M4 M6} east {M4 M6} north {M5 M7}} {
 foreach lef [concat $env(TECH_LEF) $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
+foreach library $env(SLOW_LIBS) {
+  read_liberty $library
+}
 read_def $env(PLACED_DEF)
 set db [ord::get_db]
 set tech [ord::get_db_tech]
@@ -287,145 +290,7 @@ foreach supply {VDD VSS} {
 }
 
 # SCAN CHAINS
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set inputs [lmap input [[$candidate getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
-        set clocks [lmap input $inputs {expr {[[$input getMTerm] getSigType] eq "CLOCK" ? $input : [continue]}}]
-        set next [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : [llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-      }
-    }
-    set net [expr {$next eq "NULL" ? "NULL" : [$next getNet]}]
-  }
-  return ""
-}
-
-# The scan input that a net reaches, through buffers and inverters that repair may have put on it.
-proc scan_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend loads $inst
-    } elseif {[llength [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? 1 : [continue]}}]] == 1} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[scan_loads [$output getNet]]
-        }
-      }
-    }
-  }
-  return $loads
-}
-
-# A spare flop that a metal-only change joined to a chain stands there when SPARES_USED lists it.
-set used_spares {}
-if {[info exists env(SPARES_USED)] && $env(SPARES_USED) ne ""} {
-  set channel [open $env(SPARES_USED)]
-  foreach line [split [read $channel] \n] {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] == 5 && ![string match #* [lindex $fields 0]]} {
-      dict set used_spares [lindex $fields 2] 1
-    }
-  }
-  close $channel
-}
-
-set channel [open $env(SYNCHRONIZERS)]
-set synchronizers [split [string trim [read $channel]] \n]
-close $channel
-set chained {}
-set core_lengths {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set domain [expr {$chain < 15 ? "core_clk" : "ring_clk"}]
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set net [$bterm getNet]
-  set length 0
-  set last ""
-  while {$net ne "NULL"} {
-    set loads [scan_loads $net]
-    if {[llength $loads] > 1} {
-      fault "scan: chain $chain forks at net [$net getName]"
-      break
-    }
-    if {![llength $loads]} {
-      break
-    }
-    set inst [lindex $loads 0]
-    if {[dict exists $chained [$inst getName]]} {
-      fault "scan: chain $chain loops back to [$inst getName]"
-      break
-    }
-    dict set chained [$inst getName] $chain
-    incr length
-    set last $inst
-    set port [clock_port [$inst findITerm CLK]]
-    if {$port ne $domain} {
-      fault "scan: chain $chain ($domain) holds [$inst getName], clocked from $port"
-    }
-    foreach prefix $synchronizers {
-      if {[string match "$prefix.*" [$inst getName]]} {
-        fault "scan: chain $chain holds synchronizer flop [$inst getName]"
-      }
-    }
-    set net [[$inst findITerm QN] getNet]
-  }
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  if {$last eq "" || [$out getNet] eq "NULL"} {
-    fault "scan: chain $chain is not stitched"
-  } else {
-    set reached 0
-    set end_net [[$last findITerm QN] getNet]
-    set net [$out getNet]
-    for {set depth 0} {$depth < 16 && !$reached && $net ne "NULL"} {incr depth} {
-      if {$net eq $end_net} {
-        set reached 1
-        break
-      }
-      set next NULL
-      foreach iterm [$net getITerms] {
-        set inputs [lmap input [[$iterm getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
-        if {[$iterm isOutputSignal] && [llength $inputs] == 1} {
-          set next [[lindex $inputs 0] getNet]
-        }
-      }
-      set net $next
-    }
-    if {!$reached} {
-      fault "scan: chain $chain does not end at scan_out\[$chain\]"
-    }
-  }
-  if {$chain < 15} {
-    lappend core_lengths $length
-  }
-  puts [format "scan chain %2d %-8s %5d flops" $chain $domain $length]
-}
-if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-  fault "scan: core chains of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops differ by more than one"
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set spare [string match $spare_pattern [$inst getName]]
-  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
-    # Spare flops stay off the chains, with scan input and enable tied low.
-    if {!$spare && ![dict exists $chained [$inst getName]]} {
-      fault "scan: scan flop [$inst getName] is on no chain"
-    } elseif {$spare && [dict exists $chained [$inst getName]] && [dict exists $used_spares [$inst getName]]} {
-      puts "scan chain [dict get $chained [$inst getName]] holds the used spare [$inst getName]"
-    } elseif {$spare && [dict exists $chained [$inst getName]]} {
-      fault "scan: spare flop [$inst getName] is on chain [dict get $chained [$inst getName]]"
-    }
-  }
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 # VERDICT
 puts [format "floorplan utilization %.2f%%, die %.2f x %.2f um, %d macros, %d ports" $floorplan_utilization \

@@ -14,6 +14,9 @@ write_verilog -remove_cells $physical $env(NETLIST)
 
 # FUNCTIONAL COPY
 # The equivalence check compares the functional mode only, and its reference has no scan outputs.
+if {![info exists env(NETLIST_FUNCTIONAL)]} {
+  exit
+}
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {

@@ -33,6 +33,18 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/padding_decap.patch"
+command = "make check-rules RULES_STAGE=final"
+says = "a decap (DECAPx1"
+needs = [
+  "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
+  "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
+  "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+]
+
+[[fault]]
 patch = "tests/cases/faults/stripe_metal.patch"
 command = "make check-rules RULES_STAGE=final"
 says = "VSS has M7 metal"
@@ -100,15 +112,16 @@ needs = [
 ]
 
 [[fault]]
-patch = "tests/cases/faults/scan_chain_break.patch"
-command = "make scan-sim"
-says = "chain 7 (985 flops): FAIL"
+patch = "tests/cases/faults/final_scan_hop.patch"
+command = "make scan-sim-final"
+says = "scan: chain 7 forks at net"
 needs = [
   "build/flow/synth.v", "build/flow/synth.key", "build/flow/synth/synchronizers.txt",
   "build/flow/floorplan.key", "build/flow/floorplan.odb", "build/flow/floorplan.def",
   "build/flow/placed.key", "build/flow/placed.odb", "build/flow/placed.def",
-  "build/flow/reports/scan_chains.rpt", "build/verify/placed.v", "build/verify/placed_functional.v",
-  "build/verify/cells.v", "build/verify/scan_chains.svh",
+  "build/flow/cts.key", "build/flow/cts.odb", "build/flow/routed.key", "build/flow/routed.odb",
+  "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
+  "build/flow/reports/scan_chains.rpt", "build/verify/cells.v",
 ]
 
 [[fault]]
@@ -170,6 +183,11 @@ needs = [
   "build/flow/eco.key", "build/flow/eco.odb", "build/flow/final.key", "build/flow/final.odb", "build/flow/final.def",
   "build/flow/final.gds",
 ]
+
+[[fault]]
+patch = "tests/cases/faults/stage_key.patch"
+command = "make check-stage-keys"
+says = "sources flow/scan_order.tcl, which its key leaves out"
 
 [[fault]]
 patch = "tests/cases/faults/unreset_credits.patch"

@@ -33,6 +33,18 @@ needs = [
 ]
 
 [[fault]]
+patch = "tests/cases/faults/padding_decap.patch"
+command = "make check-rules RULES_STAGE=final GRADE=1200"
+says = "a decap (DECAPx1"
+needs = [
+  "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
+  "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
+  "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+]
+
+[[fault]]
 patch = "tests/cases/faults/stripe_metal.patch"
 command = "make check-rules RULES_STAGE=final GRADE=1200"
 says = "VSS has M7 metal"
@@ -100,15 +112,16 @@ needs = [
 ]
 
 [[fault]]
-patch = "tests/cases/faults/scan_chain_break.patch"
-command = "make scan-sim GRADE=1200"
-says = "chain 7 (985 flops): FAIL"
+patch = "tests/cases/faults/final_scan_hop.patch"
+command = "make scan-sim-final GRADE=1200"
+says = "scan: chain 7 forks at net"
 needs = [
   "build/1200/flow/synth.v", "build/1200/flow/synth.key", "build/1200/flow/synth/synchronizers.txt",
   "build/1200/flow/floorplan.key", "build/1200/flow/floorplan.odb", "build/1200/flow/floorplan.def",
   "build/1200/flow/placed.key", "build/1200/flow/placed.odb", "build/1200/flow/placed.def",
-  "build/1200/flow/reports/scan_chains.rpt", "build/1200/verify/placed.v", "build/1200/verify/placed_functional.v",
-  "build/1200/verify/cells.v", "build/1200/verify/scan_chains.svh",
+  "build/1200/flow/cts.key", "build/1200/flow/cts.odb", "build/1200/flow/routed.key", "build/1200/flow/routed.odb",
+  "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
+  "build/1200/flow/reports/scan_chains.rpt", "build/1200/verify/cells.v",
 ]
 
 [[fault]]
@@ -170,6 +183,11 @@ needs = [
   "build/1200/flow/eco.key", "build/1200/flow/eco.odb", "build/1200/flow/final.key", "build/1200/flow/final.odb", "build/1200/flow/final.def",
   "build/1200/flow/final.gds",
 ]
+
+[[fault]]
+patch = "tests/cases/faults/stage_key.patch"
+command = "make check-stage-keys GRADE=1200"
+says = "sources flow/scan_order.tcl, which its key leaves out"
 
 [[fault]]
 patch = "tests/cases/faults/unreset_credits.patch"
