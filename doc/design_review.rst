@@ -441,3 +441,45 @@ the chip balances to. The rows name the test or run that covers each case.
      - low
      - Read out: 224 buffers of the repair steps piled in the channel between the FIFO's even SRAMs on the south edge, the block's two highest-power tiles (0.385 and 0.370 mW in 10 by 5 um), beside the even SRAM's 7.4 mW. Under the 3% limit; spreading them is left to the next all-layer revision.
      - sign-off's power and ir checks, run alone on the rebuilt layout (record c10)
+
+Release 2.1 review
+------------------
+
+Release 2.1 is a new mask set of both grades with release 2.0's boundary. It mends the encoding of compressed
+lists and three faults of the flow and its own checks. Its review looked for what each mend could break, and for
+the same cause elsewhere. The rows name the test or run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A compressed list packed each container in the reverse of the order that a REPLACE-C-SID endpoint reads it, and the destination's index was 0, so the endpoint at ``c_1`` ended the list for L of 2 to 4 and visited the rest out of order for L of 5 and 6.
+     - high
+     - The reversal unit's selects put C-SID k into word k mod 4 of Segment List[n-1-k div 4], and the destination carries index 3. The model is the lock's, and the interface note states the encoding with the standard's title and section.
+     - the bench with the lock's model, 16 of 16 runs (11 of 16 failed on release 2.0's RTL); lists covers every length at every ``p mod 4`` (record c11)
+   * - P2
+     - The new selects add the list length and the compressed bit to the cycle-4 logic of the reversal unit, one of the listed timing risks.
+     - low
+     - The pack step stays one AND-OR per word with registered selects, and the borrowed words add no register.
+     - setup at SS on the final layouts: +406.3 ps (1.1 GHz) and +351.2 ps (1.2 GHz) into the select registers, +200.4 and +195.1 ps into the entry registers (record c11)
+   * - P3
+     - The scan shift simulation and the chain trace read the placed netlist, so a wrong regrouping in the clock tree stage, a clock gate copy whose SE missed ``scan_en`` or an ECO round that broke a hop would pass every check.
+     - high
+     - The chains of the final layout are traced (every chained flop's and clock gate's SE on ``scan_en``, each chain with the stitched domain, length and ends) and shifted in the netlist written from the final database, which is the hand-off netlist, in ``make signoff`` of both grades.
+     - ``make check-scan-chains`` and ``make scan-sim-final``, and the planted fault ``final_scan_hop`` on the final layout
+   * - P4
+     - The rule check skipped every spacer, and the kit classes its decaps as spacers, so a decap, which holds devices, could stand in a padding site (24,654 and 25,007 padding sites on release 2.0's layouts).
+     - medium
+     - The filler step replaces every decap that covers a padding site by fillers, and the rule check skips only fillers.
+     - ``make check-rules RULES_STAGE=final`` (no decap in a padding site in either grade) and the planted fault ``padding_decap``
+   * - P5
+     - The clock tree, route, ECO and final keys left out scripts that their stages source (``flow/scan_order.tcl``, ``flow/parasitics.tcl`` and the kit's RC and track scripts), so an edit of one left the stage and its reports standing in a kept build.
+     - medium
+     - Every sourced script is in its stage's key, and a check follows every source line of each stage.
+     - ``make check-stage-keys`` in CI and ``make signoff``, and the planted fault ``stage_key``

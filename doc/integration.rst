@@ -24,7 +24,7 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers: 360 ps for every ``core_clk`` input, 450 ps for every ``core_clk`` output, 1.6 ns for the ring ports, and 4.0 ns for every port in scan shift. The scheduler and the MAC must meet the other side of these budgets with the block's insertion delay added to their own trees.
 
-Release 2.0 moves the port registers' clock arrival, which is a boundary figure: the scheduler and the MAC balance their trees against it. The tree of release 2.0 is 30 to 50 ps shorter (the plan's Clock tree section gives the cause), so the chip must balance its trees to the new figures below, and the timing models of release 2.0 carry them. The figures are the clock tree check's, on the final layout extracted as sign-off extracts it, for the 1,132 registers and the one SRAM (the action table's) that the west and east ports reach through logic alone, or that drive them.
+The port registers' clock arrival is a boundary figure: the scheduler and the MAC balance their trees against it. Every new layout moves it, so the chip must balance its trees to the figures of the release it takes, which its timing models carry. The figures are the clock tree check's, on the final layout extracted as sign-off extracts it, for the 1,132 registers and the one SRAM (the action table's) that the west and east ports reach through logic alone, or that drive them.
 
 .. list-table::
    :header-rows: 1
@@ -32,20 +32,25 @@ Release 2.0 moves the port registers' clock arrival, which is a boundary figure:
    * - Grade, corner
      - Release 1.4: earliest to latest (mean)
      - Release 2.0: earliest to latest (mean)
+     - Release 2.1: earliest to latest (mean)
    * - 1.1 GHz, SS
      - 271.7 to 309.8 ps (287.5)
      - 267.2 to 292.3 ps (279.6)
+     - 258.1 to 289.3 ps (268.5)
    * - 1.1 GHz, FF
      - 141.9 to 165.7 ps (151.3)
      - 138.9 to 158.3 ps (150.3)
+     - 134.6 to 150.7 ps (141.4)
    * - 1.2 GHz, SS
      - 272.0 to 320.9 ps (297.1)
      - 255.7 to 282.3 ps (265.4)
+     - 258.0 to 283.6 ps (271.0)
    * - 1.2 GHz, FF
      - 150.7 to 176.0 ps (162.8)
      - 132.4 to 153.9 ps (141.3)
+     - 133.8 to 153.1 ps (142.8)
 
-Both columns are record c10's: the clock tree check of commit 1b391fb on release 2.0's layouts, rebuilt byte for byte from their ECO base hashes, and on release 1.4's layouts, rebuilt from commit 80fc442. Up to release 2.0's release runs the check looked its registers up by a name that no register of a bus matched, and on release 2.0's 1.2 GHz layout measured 85 cells, of which 20 are port registers. The figures that these notes gave before record c10 came from that set and are withdrawn: 266.1 to 291.3 ps (275.6) and 137.2 to 159.1 ps (145.9) at 1.1 GHz, 258.3 to 277.5 ps (269.1) and 132.4 to 149.0 ps (143.1) at 1.2 GHz for release 2.0, and 273.9 to 314.8 ps (292.2), 143.9 to 172.5 ps (153.6), 286.9 to 322.5 ps (302.4) and 155.5 to 180.1 ps (165.1) for release 1.4. A chip that balanced its trees to the withdrawn figures should balance again to those above. The timing models came from the layouts themselves and are unchanged.
+Release 2.1's column is record c11's, on the layouts that its release runs rebuilt byte for byte. The other two are record c10's, on release 2.0's and release 1.4's layouts rebuilt from their commits. Figures that these notes gave before record c10 counted a wrong set of registers and are withdrawn: 266.1 to 291.3 ps (275.6) and 137.2 to 159.1 ps (145.9) at 1.1 GHz, 258.3 to 277.5 ps (269.1) and 132.4 to 149.0 ps (143.1) at 1.2 GHz for release 2.0, and 273.9 to 314.8 ps (292.2), 143.9 to 172.5 ps (153.6), 286.9 to 322.5 ps (302.4) and 155.5 to 180.1 ps (165.1) for release 1.4.
 
 Hold inside the block at FF is +8.1 ps at 1.1 GHz and +7.6 ps at 1.2 GHz (an estimate, on a table write into the template SRAM) in release 1.3 (runs r8 and r9), against +7.7 and +7.4 ps in release 1.2; release 2.0's figures are in the README. Flat timing at the chip can read hold inside a block a few picoseconds worse than the block alone, so the chip's flat timing must check this block's inside at FF.
 
@@ -143,9 +148,9 @@ Physical
 Scan
 ----
 
-Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. The chain lengths are in the stitch report of each run. ASAP7's scan flop has only an inverted output, so a chain with an odd number of flops inverts. ``scan_en`` must be low in functional operation.
+Sixteen chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``. ASAP7's scan flop has only an inverted output, so a chain with an odd number of flops inverts. ``scan_en`` must be low in functional operation.
 
-The overrun register lies on chain 15. In release 1.4 it was a spare flop that the ECO joined to that chain; from release 2.0 it is an ordinary register, stitched by place like the others. The chain lengths of release 2.0 are those of the stitch report, the same in both grades and the same as release 1.4's:
+Placement stitches the chains by place, and the clock tree stage orders the flops between each chain's ends by clock leaf. The chain report and the flop order of the final layout (``make check-scan-chains``, in ``scan/`` of the build) are what a test program takes, and the scan shift simulation of the final netlist takes its lengths from the same report. The overrun register lies on chain 15. Release 2.1's chains are the same length in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +159,20 @@ The overrun register lies on chain 15. In release 1.4 it was a spare flop that t
      - Clock
      - Flops
      - Inverts
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``core_clk``
      - 985
      - yes
-   * - 2, 5, 8, 11, 14
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``core_clk``
      - 986
      - no
    * - 15
      - ``ring_clk``
-     - 663 (662 in release 1.3)
-     - yes (no in release 1.3)
+     - 663
+     - yes
 
-The order of the flops on each chain follows their places, so it differs between releases and grades, and a test program takes it from the stitch report of the release. A test program for release 1.3's chain 15 shifts one bit short and reads it inverted.
+Release 2.0 had 985 flops on chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13 and 986 on chains 2, 5, 8, 11 and 14, three fewer in all, and release 1.3 had 662 on chain 15. The order differs between releases and grades. A test program for release 1.3's chain 15 shifts one bit short and reads it inverted.
 
 Hand-off views
 --------------

@@ -605,7 +605,7 @@ The block is 662 instances over release 1.1's target of at most 50,000 logic ins
 
 Release 1.3 holds 50,295 logic instances at 1.1 GHz and 50,080 at 1.2 GHz, 295 and 80 over the target, with its 793 spare cells counted apart as the ledger's own class (runs r8 and r9). The spares are not logic of the function, so the target is judged without them. The per-class counts of both grades, beside release 1.2's, are in record c7.
 
-Release 2.0 removes cells that serve no function and keeps the rest. Before placement, an inverter whose only load is a second inverter goes with it, and the second one's loads take the first one's input (71 pairs at 1.1 GHz, 84 at 1.2 GHz). The structure of the first layout of release 2.0 showed few others (record c9): 348 inverter pairs in all, of which the setup repair makes and keeps 204 as repeaters, 678 buffers whose only load is a buffer, mostly chains of hold cells, and almost no duplicated logic. The 6,434 inverters behind the scan flops' QN outputs stay: synthesis already folds the inversion into the next gate where the kit has a cell for it, and the rest sit between registers, before port buffers and on mux selects, where only registers stored in complement would remove them, which sign-off's RTL check cannot pair. The 555 output port buffers could go, since the QN inverter behind each port register can drive its pin, but at 1.2 GHz that cost about 40 ps on ``out_ready`` into the egress gates, and sign-off asks for a buffer at each port that switches, so they stay. The hold cells set the rest. Across the layouts of record c9 the 1.1 GHz grade held 49,308 to 50,440 logic instances, with 341 to 1,031 hold cells at the SRAM inputs, between layouts that differed in little but the places of the spare kits. Release 2.0 holds 50,375 logic instances at 1.1 GHz and 50,252 at 1.2 GHz, 375 and 252 over the target, with 1,072 spare cells apart. The target stays open. Record c10 made three more attempts. Hold padding into SRAM inputs is 735 of the 3,042 padding cells at 1.1 GHz and 445 of 2,657 at 1.2 GHz, because most SRAMs' clock pins arrive after the registers' mean, by up to 20 ps at SS, where the plan asks for 5 ps ahead; clocking them earlier from the levels above the leaf feeds (t1, t2) gave 50,610 and 49,776, then 50,114 at 1.1 GHz, with the 1.2 GHz layout of t2 lost to a detour in the ECO round's reroute. Removing padding that the extraction shows to be surplus (t3) removed 57 and 81 cells, which the hold repair behind it partly took back: 50,329 and 50,230.
+Release 2.0 removes cells that serve no function and keeps the rest. Before placement, an inverter whose only load is a second inverter goes with it, and the second one's loads take the first one's input (71 pairs at 1.1 GHz, 84 at 1.2 GHz). The structure of the first layout of release 2.0 showed few others (record c9): 348 inverter pairs in all, of which the setup repair makes and keeps 204 as repeaters, 678 buffers whose only load is a buffer, mostly chains of hold cells, and almost no duplicated logic. The 6,434 inverters behind the scan flops' QN outputs stay: synthesis already folds the inversion into the next gate where the kit has a cell for it, and the rest sit between registers, before port buffers and on mux selects, where only registers stored in complement would remove them, which sign-off's RTL check cannot pair. The 555 output port buffers could go, since the QN inverter behind each port register can drive its pin, but at 1.2 GHz that cost about 40 ps on ``out_ready`` into the egress gates, and sign-off asks for a buffer at each port that switches, so they stay. The hold cells set the rest. Across the layouts of record c9 the 1.1 GHz grade held 49,308 to 50,440 logic instances, with 341 to 1,031 hold cells at the SRAM inputs, between layouts that differed in little but the places of the spare kits. Release 2.0 holds 50,375 logic instances at 1.1 GHz and 50,252 at 1.2 GHz, 375 and 252 over the target, with 1,072 spare cells apart. The target stays open. Record c10 made three more attempts. Hold padding into SRAM inputs is 735 of the 3,042 padding cells at 1.1 GHz and 445 of 2,657 at 1.2 GHz, because most SRAMs' clock pins arrive after the registers' mean, by up to 20 ps at SS, where the plan asks for 5 ps ahead; clocking them earlier from the levels above the leaf feeds (t1, t2) gave 50,610 and 49,776, then 50,114 at 1.1 GHz, with the 1.2 GHz layout of t2 lost to a detour in the ECO round's reroute. Removing padding that the extraction shows to be surplus (t3) removed 57 and 81 cells, which the hold repair behind it partly took back: 50,329 and 50,230. Release 2.1 holds 49,571 logic instances at 1.1 GHz and 49,719 at 1.2 GHz, under the target in both grades (record c11). Nothing was changed for the count: the new layouts have fewer hold cells at flop data pins (676 and 827 against 1,366 and 1,391), where the padding moves with each layout's clock tree.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
