@@ -174,7 +174,9 @@ foreach entry $sram_buffers {
 # estimate at SS, moves to the nearby leaf net of the same clock gate, or of no gate, whose arrival at its clock
 # pin comes nearest the mean. The target is half the window, because extraction moves single arrivals by up to
 # about 15 ps. Only leaf nets are candidates: a register hung on a gate's own output loaded the gate and took
-# every register behind it 70 ps later once routed (record c7).
+# every register behind it 70 ps later once routed (record c7). Only leaves whose buffer lies within
+# port_register_reach count, since a move of 126 um gave a clock pin 62.8 ps of slew at TT, over sign-off's
+# limit of 60 ps (record c11).
 set registers {}
 foreach cell [all_registers -edge_triggered -clock core_clk -cells] {
   dict set registers [get_full_name $cell] 1
@@ -299,6 +301,8 @@ foreach iterm $port_pins {
       }
     }
   }
+  set reach [ord::microns_to_dbu $port_register_reach]
+  set nearest [lmap candidate $nearest {expr {[lindex $candidate 1] <= $reach ? $candidate : [continue]}}]
   set nearest [lrange [lsort -integer -index 1 $nearest] 0 [expr {$port_register_candidates - 1}]]
   set original [$iterm getNet]
   set best [list $original $arrival]
@@ -312,11 +316,15 @@ foreach iterm $port_pins {
       set best [list $net $value]
     }
   }
-  $iterm disconnect
-  $iterm connect [lindex $best 0]
-  estimate_parasitics -placement
-  puts [format "%s: %.1f ps, moved from %s to %s at %.1f ps" [$inst getName] $arrival [$original getName] \
-    [[lindex $best 0] getName] [lindex $best 1]]
+  if {[llength $nearest]} {
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "%s: %.1f ps, moved from %s to %s at %.1f ps" [$inst getName] $arrival [$original getName] \
+      [[lindex $best 0] getName] [lindex $best 1]]
+  } else {
+    puts [format "%s: %.1f ps, no leaf net within %.0f um" [$inst getName] $arrival $port_register_reach]
+  }
   if {abs([lindex $best 1] - $port_mean) > $port_register_target && ![llength [[branch_root $original] getBTerms]]} {
     dict lappend late_gates [branch_root $original] $iterm
   }

@@ -104,6 +104,7 @@ set sram_clock_candidates 12             ;# nearest feed nets tried for each SRA
 set clock_max_skew 30                    ;# ps, the port register window
 set port_register_target 15              ;# ps at SS, by the estimate, from the port registers' mean
 set port_register_candidates 8           ;# nearest ungated leaf nets tried for each port register
+set port_register_reach 40               ;# um from a port register to a candidate leaf's buffer
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts_setup_margin 0                   ;# ps, the placement estimate reads setup some 30 ps short
 set cts_hold_margin 2                    ;# ps
