@@ -1,20 +1,20 @@
 name,figure,value
 tredegar_sre,bench_beats_per_cycle,1
 tredegar_sre,bench_latency_cycles,8
-tredegar_sre,cell_area_um2,9433.03
+tredegar_sre,cell_area_um2,9442.82
 tredegar_sre,core_area_um2,68211.1
 tredegar_sre,die_area_um2,70627.9
 tredegar_sre,excepted_endpoints,34602
 tredegar_sre,exceptions,14
-tredegar_sre,hold_slack_ns,0.008052
+tredegar_sre,hold_slack_ns,0.007826
 tredegar_sre,latency_spread_cycles,0
 tredegar_sre,max_delays_ns,14.909
 tredegar_sre,period_ns,0.909
-tredegar_sre,power_mw,117.984
-tredegar_sre,setup_slack_ns,0.07797
+tredegar_sre,power_mw,117.907
+tredegar_sre,setup_slack_ns,0.077351
 tredegar_sre,synth_cells,41757
 tredegar_sre,timed_endpoints,83637
-tredegar_sre,wire_length_um,1.0904e+06
+tredegar_sre,wire_length_um,1.09072e+06
 tredegar_sre_1200,bench_beats_per_cycle,1
 tredegar_sre_1200,bench_latency_cycles,8
 tredegar_sre_1200,cell_area_um2,9448.47
