@@ -36,11 +36,11 @@ The port registers' clock arrival is a boundary figure: the scheduler and the MA
    * - 1.1 GHz, SS
      - 271.7 to 309.8 ps (287.5)
      - 267.2 to 292.3 ps (279.6)
-     - 258.1 to 289.3 ps (268.5)
+     - 257.1 to 292.6 ps (268.4)
    * - 1.1 GHz, FF
      - 141.9 to 165.7 ps (151.3)
      - 138.9 to 158.3 ps (150.3)
-     - 134.6 to 150.7 ps (141.4)
+     - 133.8 to 151.2 ps (141.2)
    * - 1.2 GHz, SS
      - 272.0 to 320.9 ps (297.1)
      - 255.7 to 282.3 ps (265.4)

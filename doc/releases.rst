@@ -11,6 +11,11 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Release run
      - Layout
      - What changed
+   * - 2.1
+     - the commit of release runs r16 and r17
+     - r16 (1.1 GHz), r17 (1.2 GHz)
+     - both grades new; boundary of release 2.0
+     - compressed lists as REPLACE-C-SID encodings in the RTL and model; the scan chains traced and shifted on the final netlist; no decap in a padding site; every sourced script in its stage's key
    * - 2.0
      - c445b38
      - r12 (1.1 GHz), r13 (1.2 GHz)
@@ -51,6 +56,19 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - r1
      - new
      - first release
+
+Release 2.1
+-----------
+
+Release runs r16 (1.1 GHz) and r17 (1.2 GHz) made a fresh clone of the release commit and ran ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make signoff GRADE=1200 SIGNOFF_FLAGS=--release`` side by side. The record runs of
+record c11 wrote the figures that the release runs are judged against, on working layouts that the release runs
+rebuilt to the hashes that record c11 wrote into ``flow/base_1100.sha256`` and ``flow/base_1200.sha256``. The first
+release runs, r14 and r15 on 8d490a3, failed the 1.1 GHz grade on a clock slew at TT, which c6f5ba3 mends in the
+clock tree stage (record c11); the 1.2 GHz layout is the same at both commits. The lock holds the model with the
+REPLACE-C-SID encoding, which ``model/`` equals. The boundary is release 2.0's, pin by pin (``make check-boundary``
+against ``flow/boundary_2_0.tsv``), except the port registers' clock arrival, which the integration notes give for
+releases 1.4 to 2.1.
 
 Release 2.0
 -----------
