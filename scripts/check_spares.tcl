@@ -332,7 +332,7 @@ if {!$used_mode && [dict get $spare_flops_on ring_clk] < $ring_spare_flops} {
 }
 
 # PADDING
-# As in the rule check, fillers and decaps may stand in a padding site.
+# As in the rule check, fillers may stand in a padding site and decaps, which hold devices, may not.
 set padded {}
 foreach master [padded_cells $classes] {
   dict set padded $master 1
@@ -342,7 +342,8 @@ set room [expr {$padding_sites * $site_width}]
 set rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
+  if {[$master isBlock] || ![$inst isPlaced] ||
+      ([$master getType] eq "CORE_SPACER" && ![string match DECAP* [$master getName]])} {
     continue
   }
   set box [$inst getBBox]

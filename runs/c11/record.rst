@@ -47,7 +47,10 @@ now replaces each decap that covers a padding site by fillers: 22,101 at route a
 rounds at 1.1 GHz, 22,458, 22,330 and 22,330 at 1.2 GHz. The new layouts hold none (29,795 and 29,994 padded cells,
 no intrusion), with 97,500 decaps left at 1.1 GHz against 119,420. The planted fault ``padding_decap`` put a DECAPx1
 beside ``u_egress.out_fire_q`` in a first layout of this release, and the check failed on it after a rerun of the
-final stage alone (55 s).
+final stage alone (55 s). The spare check skipped spacers the same way when it judged the padding of the padded
+spares (kit cells of four inputs and the spare flops). Counting decaps there, it fails release 2.0's layouts with
+44 and 35 intrusions and passes release 2.1's (``spares_decaps.txt``); that mend came after the release runs and
+changes no layout.
 
 Stage keys
 ----------
