@@ -21,6 +21,7 @@ help:
 	@echo "                 clock gates, against the stitch report; writes the final chain report and flop order"
 	@echo "make scan-sim    scan shift through every chain of the placed netlist (CI); scan-sim-final: of the netlist"
 	@echo "                 written from the final layout, with the final chain report's lengths"
+	@echo "make check-stage-keys  every script that a layout stage sources is in that stage's key"
 	@echo "make ledger      every instance of the final layout in one class, as a table"
 	@echo "make check-spares  the spare cell kits of a stage (SPARES_STAGE, default placed): count, tie-off, padding, reach;"
 	@echo "                 SPARES_USED=FILE holds the spares that a metal-only change used to its list"

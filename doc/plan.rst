@@ -717,8 +717,9 @@ Sign-off's checks need no listed case for the spares:
   has a timed path;
 - equiv and rtl: the spare flops feed nothing that is compared, so the final netlist still equals the synthesized
   one and the RTL;
-- our own scan checks: the scan shift simulation flushes the 16 chains, on which no spare lies. The floorplan
-  check fails on a spare flop that is on a chain, and on any other scan flop that is on none.
+- our own scan checks: the scan shift simulation flushes the 16 chains of the final netlist, on which no spare
+  lies. The floorplan check and the final chain check fail on a spare flop that is on a chain, and on any other
+  scan flop that is on none.
 
 Spares take the manufacturability padding of their cell type, as every cell does: the scan flops and the AO22,
 a gate of four inputs, get an empty site on each side. Every spare is named ``spare_kNNN_ROLE`` and every tie net
@@ -996,4 +997,4 @@ The transaction model (``model/``) gives the expected output packets and counter
 - table updates in traffic and counter reads over the ring;
 - each reset alone in mid-traffic and in mid-handshake, short pulses with the request toggle at 1, and an access in the first cycle after each reset ends.
 
-Every run that holds ``out_ready`` high asserts LAT on every packet, and no port may transfer in a reset cycle. Our own scripts cover scan shift through every chain, a four-state reset simulation, and the targets that sign-off does not measure.
+Every run that holds ``out_ready`` high asserts LAT on every packet, and no port may transfer in a reset cycle. Our own scripts cover scan shift through every chain of the final netlist, a four-state reset simulation, and the targets that sign-off does not measure.

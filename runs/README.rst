@@ -367,3 +367,54 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - 0 router markers in every trial
      - t3: 9,471; 9,496
      - `c10/record.rst`
+   * - c11
+     - 8d490a3, c6f5ba3
+     - release 2.1's layouts of both grades, record runs of the sign-off command (``--record`` with the groups that
+       give the recorded figures); release 2.0's layouts rebuilt for the decap count
+     - +77.4 (est.); +31.1 (est.)
+     - 0
+     - +7.8; +7.7
+     - 0
+     - 0
+     - 9,443; 9,448
+     - `c11/record.rst`
+   * - r14
+     - 8d490a3
+     - release 2.1, 1.1 GHz grade, SIGNOFF FAIL with ``--release`` (clock slew at TT, fault check)
+     - +78.0 (est.)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,433
+     - `c11/record.rst`
+   * - r15
+     - 8d490a3
+     - release 2.1, 1.2 GHz grade, SIGNOFF PASS with ``--release``
+     - +31.1 (est.)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,448
+     - `c11/record.rst`
+   * - r16
+     - cebe7f5
+     - release 2.1, 1.1 GHz grade, SIGNOFF PASS with ``--release``
+     - +77.4 (est.)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,443
+     - `r16/record.rst`
+   * - r17
+     - cebe7f5
+     - release 2.1, 1.2 GHz grade, SIGNOFF_R17 with ``--release``
+     - +31.1 (est.)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,448
+     - `r17/record.rst`
