@@ -410,7 +410,7 @@ Each run is made from a clean worktree of the commit named, into its own build f
      - `r16/record.rst`
    * - r17
      - cebe7f5
-     - release 2.1, 1.2 GHz grade, SIGNOFF_R17 with ``--release``
+     - release 2.1, 1.2 GHz grade, SIGNOFF PASS with ``--release`` (its first attempt killed for memory)
      - +31.1 (est.)
      - 0
      - +7.7

@@ -167,3 +167,9 @@ two shorter moves then go to a leaf within reach and ``event_packet_out`` stays;
 under 44.6 ps at TT in our own session, and the clean clock tree check at the stage reads a 27.7 ps offset. The
 1.2 GHz grade made no move at either commit, and its rebuild at c6f5ba3 matched its hashes byte for byte. The
 sign-off command's record run on the new 1.1 GHz layout passed ``clocks`` (16 of 16).
+
+CI
+--
+
+A fresh clone of 6dd9200, with ``build/`` empty and an empty HOME, ran ``.ci/run`` to exit 0 in 571 s (the ring
+control copy failing as it must). The commits after it change records and documents only.
