@@ -12,7 +12,7 @@ Each release is signed off by a release run: a fresh clone of the release commit
      - Layout
      - What changed
    * - 2.1
-     - the commit of release runs r16 and r17
+     - cebe7f5
      - r16 (1.1 GHz), r17 (1.2 GHz)
      - both grades new; boundary of release 2.0
      - compressed lists as REPLACE-C-SID encodings in the RTL and model; the scan chains traced and shifted on the final netlist; no decap in a padding site; every sourced script in its stage's key
@@ -60,8 +60,10 @@ Each release is signed off by a release run: a fresh clone of the release commit
 Release 2.1
 -----------
 
-Release runs r16 (1.1 GHz) and r17 (1.2 GHz) made a fresh clone of the release commit and ran ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make signoff GRADE=1200 SIGNOFF_FLAGS=--release`` side by side. The record runs of
+Release runs r16 (1.1 GHz) and r17 (1.2 GHz) made a fresh clone of commit cebe7f5 and ran ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make signoff GRADE=1200 SIGNOFF_FLAGS=--release`` side by side: SIGNOFF PASS with
+``--release`` on each (records r16 and r17). The kernel killed r17's first sign-off run for memory, and the same
+command ran again in the same clone once r16 had ended. The record runs of
 record c11 wrote the figures that the release runs are judged against, on working layouts that the release runs
 rebuilt to the hashes that record c11 wrote into ``flow/base_1100.sha256`` and ``flow/base_1200.sha256``. The first
 release runs, r14 and r15 on 8d490a3, failed the 1.1 GHz grade on a clock slew at TT, which c6f5ba3 mends in the
