@@ -1,5 +1,5 @@
-c11: release 2.1, compressed lists as REPLACE-C-SID encodings, scan on the final netlist, no decap in a padding site, complete stage keys
-======================================================================================================================================
+c11: release 2.1, compressed lists as REPLACE-C-SID encodings, scan on the final netlist, no decap in a padding site
+====================================================================================================================
 
 Both grades were laid out anew at ``THREADS=8`` from the mended RTL and flow, in one build folder; release 2.0's
 layouts were rebuilt beside them from 0a1f0c0, and ``make base`` found release 2.0's hashes in both grades. A
