@@ -467,7 +467,7 @@ the same cause elsewhere. The rows name the test or run that covers each case.
      - The new selects add the list length and the compressed bit to the cycle-4 logic of the reversal unit, one of the listed timing risks.
      - low
      - The pack step stays one AND-OR per word with registered selects, and the borrowed words add no register.
-     - setup at SS on the final layouts: +406.3 ps (1.1 GHz) and +351.2 ps (1.2 GHz) into the select registers, +200.4 and +195.1 ps into the entry registers (record c11)
+     - setup at SS on the final layouts: +403.8 ps (1.1 GHz) and +351.2 ps (1.2 GHz) into the select registers, +250.1 and +195.1 ps into the entry registers (record c11)
    * - P3
      - The scan shift simulation and the chain trace read the placed netlist, so a wrong regrouping in the clock tree stage, a clock gate copy whose SE missed ``scan_en`` or an ECO round that broke a hop would pass every check.
      - high
